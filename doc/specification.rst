@@ -1,0 +1,525 @@
+Mesquite-TTD specification
+==========================
+
+Mesquite-TTD forms one receive beam from 32 subarray channels of 6-bit I/Q
+samples at 1.125 GS/s, one sample per channel per clock. Each channel is
+delayed by a true time delay (integer samples plus a fraction), rotated by a
+carrier phase, and summed. The chip adds its beam to the beam of the upstream
+chip of the panel cascade and drives the result downstream. Steering follows
+pointing updates that arrive every 1,024 samples; the delay and phase of every
+channel slew linearly between updates so that the beam tracks a moving target.
+
+The design is built in ASAP7 as one hardened partition, ``ttd_part``, placed
+eight times in four mirrored pairs on both sides of a flat spine, ``ttd_spine``,
+inside the top level ``mesquite_ttd``.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - Top
+     - ``mesquite_ttd``
+     - 1
+     - ``u_spine`` (``ttd_spine``) and ``u_part0`` to ``u_part7``
+   * - Partition
+     - ``ttd_part``
+     - 8
+     - four channels, geometry unit, channel sum, five SRAM macros
+
+Partition ``p`` holds lanes ``p``, ``p+8``, ``p+16`` and ``p+24`` as its
+channels 0 to 3. It sits in row ``r = p / 2`` (row 0 is the southmost), in the
+west column with orientation R0 for even ``p`` and in the east column with
+orientation MY for odd ``p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode ``func``
+     - Mode ``shift``
+     - Registers
+   * - ``clk``
+     - ``clk``
+     - 0.888889 ns (1.125 GHz)
+     - 5.0 ns
+     - everything except the ring node
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 8.0 ns, asynchronous to ``clk``
+     - 5.0 ns
+     - ring node in the spine
+
+The setup uncertainty of ``clk`` is 25 ps and its hold uncertainty 8 ps; both
+are 200 ps on ``ring_clk``. The same values hold in shift mode. Mode ``func``
+holds ``scan_en`` at 0 and mode ``shift`` holds it at 1. Every flop is a scan
+flop, and no chain mixes the two clocks.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain (the core) and ``ring_rst_n`` the
+``ring_clk`` domain (the ring node). Both are asynchronous and active low, and
+each enters through a two-flop synchronizer clocked by its own domain. All
+other flops have a synchronous reset, since no ASAP7 scan flop has an
+asynchronous one. A reset pulse must last at least four cycles of its own
+clock. The synchronized core reset is released at the second rising edge of
+``clk`` after ``rst_n`` rises; the ring reset likewise on ``ring_clk``.
+
+Each partition receives a pipelined copy of the synchronized core reset on its
+``rst_n`` pin, three stages deep for every row.
+
+Timebase and sample numbering
+-----------------------------
+
+The spine's timebase is a 22-bit counter. It reads 0 in the first cycle after
+the synchronized core reset is released and increments by one in every cycle,
+wrapping modulo 2\ :sup:`22`. The sample presented on ``smp_in`` in the cycle in
+which the timebase reads ``n`` is called sample ``n``. Pointing epochs and switch
+samples are timebase values.
+
+Data path
+---------
+
+Formats
+~~~~~~~
+
+Values are two's complement unless marked unsigned. ``sN.F`` is a signed value
+of N bits with F fraction bits; ``uN.F`` is unsigned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Unit
+   * - Input sample, I and Q
+     - s6.0
+     - ADC LSB
+   * - Direction cosines ``u``, ``v``
+     - s18.17
+     - 1
+   * - Update difference ``du``, ``dv`` (change over 1,024 samples)
+     - s19.17
+     - 1
+   * - Element position ``x``, ``y`` (delay per unit direction cosine)
+     - s16.8
+     - samples
+   * - Delay offset ``doff``, cascade offset ``casc``
+     - u16.8
+     - samples
+   * - Phase offset ``poff``
+     - u16.16
+     - cycles
+   * - Carrier ``fcar``, ``fcar_base``, ``fcar_step``
+     - u24.16
+     - cycles per sample
+   * - Delay accumulator ``dacc``
+     - u32.24
+     - samples
+   * - Delay rate ``drate``
+     - s32.24
+     - samples per sample
+   * - Phase accumulator ``pacc`` and phase rate ``prate``
+     - u32.32 (wrapping)
+     - cycles, cycles per sample
+   * - Farrow coefficient
+     - s10.8
+     - 1
+   * - Rotator table entry
+     - s8.7
+     - 1
+   * - Channel output, I and Q
+     - s8.1
+     - ADC LSB
+   * - Partition partial beam ``pbeam``
+     - s10.1
+     - ADC LSB
+   * - Row sum, chip sum
+     - s11.1, s13.1
+     - ADC LSB
+   * - Beam out, cascade in
+     - s16.1
+     - ADC LSB
+
+Every right shift below is arithmetic and rounds toward minus infinity
+(floor). Products and sums are exact unless a width is given.
+
+Channel output
+~~~~~~~~~~~~~~
+
+For each channel the delay accumulator gives the delay ``d(n)`` of output
+sample ``n`` in units of 2\ :sup:`-24` samples. Its integer part is
+``D = dacc >> 24`` and its 8-bit fraction for the interpolator is
+``m = (dacc >> 16) & 255``. The output is the input interpolated at position
+``n - D - m/256``, from ``FARROW_TAPS`` consecutive samples
+``x[n - D + i]`` for ``i`` from ``-ceil(T/2)`` to ``T - ceil(T/2) - 1``
+(``T = FARROW_TAPS``; for four taps ``i`` runs from -2 to +1). This is the
+integer-plus-fraction delay split of "All-Digital Wideband Space-Frequency
+Beamforming for the SKA Aperture Array", section 3.
+
+The Farrow interpolator evaluates a cubic in ``m``, on I and Q separately:
+
+* branch filters ``c_q = sum over i of C[q][i] * x[n - D + i]``, for ``q`` = 0 to 3;
+* Horner evaluation ``v3 = c3``, ``v2 = c2 + ((m * v3) >> 8)``,
+  ``v1 = c1 + ((m * v2) >> 8)``, ``v0 = c0 + ((m * v1) >> 8)``;
+* interpolated value ``y = v0``, in units of 2\ :sup:`-8` ADC LSB.
+
+Branch 0 is the centre tap alone (``C[0][i]`` is 256 at ``i = 0`` and 0
+elsewhere), so a zero fraction passes the sample exactly. The coefficients are a
+least-squares fit of the cubic Farrow structure to an ideal fractional delay
+over normalized frequencies up to 0.4 (450 MHz either side of the carrier),
+with the DC gain of every branch made exact after rounding to 8 fraction bits.
+They are produced by ``model/farrow_design.py``.
+
+.. list-table:: Farrow coefficients (``C[q][i]`` times 256, ``i`` from its lowest value)
+   :header-rows: 1
+
+   * - Taps
+     - ``C[1]``
+     - ``C[2]``
+     - ``C[3]``
+     - RMS error to 0.4, to 0.444
+   * - 4
+     - -107, 323, -16, -200
+     - 6, 209, -501, 286
+     - 102, -233, 217, -86
+     - -17.0 dB, -14.9 dB
+   * - 5
+     - 83, -151, 307, -54, -185
+     - -61, 39, 190, -444, 276
+     - -23, 114, -230, 228, -89
+     - -24.2 dB, -18.7 dB
+   * - 6
+     - 54, -122, 239, -16, -231, 76
+     - -26, 4, 244, -460, 331, -93
+     - -29, 120, -243, 235, -99, 16
+     - -25.3 dB, -20.2 dB
+
+The band fills 0.89 of the sample rate, so no short interpolator is flat to
+its edge. The error above is the RMS over the band and over the fraction of the
+complex response against the ideal delay. ``FARROW_TAPS`` is 4; its choice is
+derived under Size.
+
+The rotator multiplies ``(yI + j yQ)`` by ``exp(-j 2 pi phi)``, where ``phi``
+is the top 8 bits ``a = pacc >> 24`` of the phase accumulator. The table holds
+``S[k] = round(127 sin(2 pi k / 256))`` for ``k`` = 0 to 64. With
+``a = 64 g + k`` (``g`` the quadrant):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``g``
+     - ``sin``
+     - ``cos``
+   * - 0
+     - ``S[k]``
+     - ``S[64 - k]``
+   * - 1
+     - ``S[64 - k]``
+     - ``-S[k]``
+   * - 2
+     - ``-S[k]``
+     - ``-S[64 - k]``
+   * - 3
+     - ``-S[64 - k]``
+     - ``S[k]``
+
+``rI = yI cos + yQ sin`` and ``rQ = yQ cos - yI sin``, in units of
+2\ :sup:`-15` LSB. The channel output is ``oI = sat8((rI + 2^13) >> 14)``, and
+likewise ``oQ``, where ``sat8`` limits to -128 to 127 (s8.1, half-LSB steps).
+
+Sums
+~~~~
+
+The partition's partial beam is the exact sum of its four channel outputs
+(s10.1), following the adder growth of the same reference document, section 3.
+The spine adds each pair (s11.1) and then the four rows (s13.1); these sums
+are exact. The cascade beam is added when ``casc_in_valid`` is high and the
+``casc_enable`` bit is set, and the result is limited to s16.1. Eight chips of
+s13.1 fit exactly, so the limit is a guard that a well-formed panel never
+reaches.
+
+Latency
+~~~~~~~
+
+At any programmed delay, the channel output for sample ``n`` reaches
+``beam_out`` in the cycle in which the timebase reads ``n + L``:
+
+.. code-block:: text
+
+   beam_out(t) = sat16( local(t - L) + casc(t - LC) )
+
+where ``local(n)`` is the chip sum for sample ``n`` and ``casc(c)`` is the
+cascade input of the cycle with timebase ``c`` (zero where it is not valid or
+not enabled). ``LC`` is 3.
+
+.. list-table:: Stages at ``FARROW_TAPS`` = 4
+   :header-rows: 1
+
+   * - Part
+     - Stages
+     - Cycles
+   * - Spine in
+     - S0 (south band), S1 (row station)
+     - 2
+   * - Partition
+     - input register, one sample of look-ahead, staging and buffer write,
+       buffer read and tap window (3), branch filters, Horner (3), rotator (2),
+       channel sum, output register
+     - 16
+   * - Spine out
+     - row station, south band tree (2), cascade add, output register
+     - 5
+   * - Total ``L``
+     -
+     - 23
+
+The partition's own latency ``P`` counts from the cycle in which a sample
+stands on its ``smp_in`` pins to the cycle in which its contribution stands on
+``pbeam``: ``P`` = 16 for 4 and 5 taps and 17 for 6, so ``L = P + 7`` is 23 or
+24, against the limit of 28. The latency is the same for every channel, row and
+delay, and the testbench measures it on every lane.
+
+``beam_out_valid`` is low in reset and rises in the cycle in which the
+timebase reads ``256 + L``, when every sample buffer has been filled since
+reset and the first sample that depends only on such contents leaves. It then
+stays high until the next core reset. The beam is undefined while it is low.
+
+Delay and phase tracking
+------------------------
+
+Geometry
+~~~~~~~~
+
+The calibration macro of each partition holds one 64-bit word for each
+carrier bin ``b`` (0 to 63) and channel ``j`` at address ``4 b + j``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Format
+   * - 15:0
+     - ``x``
+     - s16.8 samples
+   * - 31:16
+     - ``y``
+     - s16.8 samples
+   * - 47:32
+     - ``doff``
+     - u16.8 samples
+   * - 63:48
+     - ``poff``
+     - u16.16 cycles
+
+For each broadcast update (``u``, ``v``, ``du``, ``dv``, ``bin``, ``fcar``,
+``casc``) the geometry unit computes for each channel, with ``W`` the word at
+``4 bin + j``:
+
+.. code-block:: text
+
+   d_raw  = (doff << 16) + (casc << 16) + ((x*u + y*v) >> 1)
+   r_raw  = (x*du + y*dv) >> 11
+   d0     = min(max(d_raw, 0), DMAX)
+   end    = d0 + 1024*r_raw
+   drate  = (DMAX - d0) >> 10     if end > DMAX
+            -(d0 >> 10)           if end < 0
+            r_raw                 otherwise
+   pacc0  = (((fcar * (d0 - (casc << 16))) >> 8) + (poff << 16)) mod 2^32
+   prate  = ((fcar * drate) >> 8) mod 2^32
+
+``DMAX`` is 224 samples (224 x 2\ :sup:`24`). A channel whose ``d0`` or
+``drate`` was limited adds one to the partition's clamp count. The cascade
+offset moves the delay but not the carrier phase: it only aligns this chip's
+samples with the upstream chips' beam.
+
+One multiplier is time-shared over the four channels. The results are ready
+within 200 cycles of the broadcast, inside the lead of ``T_LEAD`` = 256
+cycles.
+
+Maximum programmed delay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer holds 256 samples. The oldest tap lies ``D + ceil(T/2)`` samples
+behind the newest written sample. Reserving four samples for the staging word,
+four for the word being written, and the read pipeline and the shadow window
+leaves ``DMAX`` = 224 samples, steering plus cascade offset, with 20 samples to
+spare at six taps.
+
+Accumulators
+~~~~~~~~~~~~
+
+Each update takes effect at its switch sample ``s``. For samples
+``s <= n < s'`` (``s'`` the next switch sample), with ``k = n - s``:
+
+.. code-block:: text
+
+   dacc(n) = d0 + min(k, 1024) * drate
+   pacc(n) = (pacc0 + min(k, 1024) * prate) mod 2^32
+
+The accumulators therefore stop stepping 1,024 samples after the switch, so a
+missing update holds the beam where it was. After a core reset both
+accumulators of every channel are 0 until the first switch.
+
+Pointing control
+~~~~~~~~~~~~~~~~
+
+``pnt_data`` carries ``{epoch[21:0], bin[5:0], v[17:0], u[17:0]}``. An update
+is accepted in a cycle in which ``pnt_valid`` and ``pnt_ready`` are both high.
+``pnt_ctrl`` holds two updates: one waiting for its switch sample (slot W) and
+one queued (slot Q). An accepted update enters Q. ``pnt_ready`` is high when
+the core is out of reset and Q is empty at the start of the cycle.
+
+In any cycle in which Q is full and W is empty, the update moves from Q to W.
+Call the timebase of that cycle ``t_d``. At the move:
+
+* the update is late if ``(epoch - t_d) mod 2^22`` is below ``T_LEAD`` or at
+  least 2\ :sup:`21`; its effective epoch ``E`` is then ``t_d + T_LEAD``,
+  otherwise ``E = epoch``;
+* its switch sample is ``s = (E + (casc >> 8)) mod 2^22``, with ``casc`` the
+  ``CASC_OFFSET`` register at the move, for late and on-time updates alike;
+* ``du = u - u_prev`` and ``dv = v - v_prev`` (19 bits) are sent when the
+  previous-update valid bit is set, the update is not late,
+  ``(epoch - epoch_prev) mod 2^22 = 1024``, and both ``|du|`` and ``|dv|``
+  are at most ``SLEW_LIMIT``; otherwise both are sent as 0;
+* ``fcar = (fcar_base + bin * fcar_step) mod 2^24``, from the committed
+  carrier pair;
+* status: a zero rate for a missing or mis-spaced predecessor sets
+  ``NORATE``; a late update sets ``LATE`` and counts in ``LATE_COUNT``; a zero
+  rate for the slew limit alone sets ``SLEW`` and counts in ``SLEW_COUNT``;
+* ``u_prev``, ``v_prev``, ``epoch_prev`` take the update's ``u``, ``v`` and
+  ``epoch``, and the valid bit is set, or cleared if the update is late.
+
+The valid bit is also cleared by a core reset, and at the end of the cycle in
+which the timebase reads ``(epoch_prev + 1024) mod 2^22`` when no update has
+moved since. W becomes empty at the end of the cycle in which the timebase
+reads its switch sample ``s``, so the next move is at ``s + 1`` at the
+earliest.
+
+The moved update is broadcast to all partitions on ``pt_data``, and every
+partition switches on sample ``s``. An update every 1,024 cycles, with an
+epoch up to 2,048 cycles ahead, is accepted within ``(casc >> 8) + 2`` cycles
+of being offered.
+
+Spine functions
+---------------
+
+Sample fan-out
+~~~~~~~~~~~~~~
+
+S0 registers all 384 bits of ``smp_in`` in the south band, in lane order,
+under the pins. Between S0 and S1 the bus is reordered to partition order:
+partition ``p`` receives lanes ``p``, ``p+8``, ``p+16`` and ``p+24`` as its
+channels 0 to 3 (``smp_in`` bits ``12j+11:12j`` of the partition). S1 is a row
+station placed at each row, holding the 96 bits of that row's two partitions.
+Every partition sees exactly two spine stages.
+
+Beam sum
+~~~~~~~~
+
+Each row station adds its pair's ``pbeam`` words into a register. The south
+band adds the four row sums in two register stages, adds the cascade input, and
+registers ``beam_out``.
+
+Ring node and registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register ring is a 32-bit, 125 MHz ring of nodes and one master. A packet
+is two beats. The first has ``ring_in_sop`` high and carries
+``{op[1:0], hop[5:0], addr[23:0]}``; the second carries 32 bits of data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``op``
+     - Meaning
+   * - 0
+     - read request
+   * - 1
+     - write request
+   * - 2
+     - response, done (read data, or 0 for a write)
+   * - 3
+     - response, error (data 0)
+
+A node consumes a request whose hop is 0 and forwards any other request with
+its hop reduced by one. It forwards every response unchanged, so that only the
+master removes responses. A forwarded beat leaves ``ring_out`` two
+``ring_clk`` cycles after it entered. The master has at most one request on
+the ring and sends nothing more until the response has returned; the node
+therefore holds one response packet and sends it on the first two free output
+beats.
+
+The full register map, the crossing between the ring and the core, and what
+each reset does are given in doc/interface.rst.
+
+Configuration bus
+~~~~~~~~~~~~~~~~~
+
+``cfg_ctrl`` reaches the partitions over a broadcast bus with one select per
+partition. One access is in flight at a time. The spine raises ``cfg_sel`` of
+one partition for one cycle with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata``
+valid; the partition answers with ``cfg_ack`` high for one cycle, at least two
+cycles later, with ``cfg_rdata`` valid in that cycle.
+
+Port budgets
+------------
+
+Every partition input is registered at the pin and every output is driven from
+a flop next to the pin, so each path between the spine and a partition is flop
+to flop. The budgets below are counted from the mean clock arrival at the
+partition's registers, hold in both orientations, and are the same for every
+port of the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, min / max
+     - Output delay, min / max
+     - Driver, load
+   * - ``ttd_part`` inputs
+     - ``func``
+     - 0.05 / 0.50 ns
+     -
+     - ``BUFx4_ASAP7_75t_R``, 
+   * - ``ttd_part`` outputs
+     - ``func``
+     -
+     - 0.00 / 0.50 ns
+     - 3 fF
+   * - ``ttd_part`` all
+     - ``shift``
+     - 0.05 / 2.0 ns
+     - 0.00 / 2.0 ns
+     - as in ``func``
+
+The top's budgets are the specification's locked limits (samples 320 ps,
+cascade in 400 ps, pointing 480 ps, ring 3.6 ns in; beam out 400 ps, pointing
+ready 480 ps, ring 3.6 ns out). Every top port is driven by
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. In shift mode the scan ports and
+every other port have 2.0 ns in both directions.
+
+Size
+----
+
+The sizing parameter is ``FARROW_TAPS``, the length of each branch filter, 4
+to 6. Each tap count is checked against the 28-cycle latency above before it is
+chosen. Cell counts of the first synthesis are recorded in runs/.
+
+Power
+-----
+
+The static drop is at most 2.5% per rail, shared between the levels because
+their drops add: 0.4% inside the partition, fed from its M5 pins, and 2.1% at
+the top. The macros count 2.5 mW for each sample buffer and 0.8 mW for each
+calibration macro.
