@@ -509,6 +509,89 @@ ready 480 ps, ring 3.6 ns out). Every top port is driven by
 ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. In shift mode the scan ports and
 every other port have 2.0 ns in both directions.
 
+Floorplan
+---------
+
+Top level
+~~~~~~~~~
+
+The south band runs along the whole south edge and holds the interface
+registers, S0 under its own pins, the final adders and the ring node. Every
+wide interface has its pins on the south edge, west to east in the ADC link
+receiver's lane order: samples, cascade in, cascade out, pointing, ring, then
+clocks, resets and scan. Above the band stand four rows of partition pairs,
+row 0 southmost, with the west partition of each pair in orientation R0 and
+the east one in MY, so that both present their port edge to the spine between
+them.
+
+.. list-table:: First outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Partition
+     - 70 um x 172 um
+     - five macros on the outer edge need 4 x 28.0 + 42.0 = 154 um, plus halos
+   * - Column
+     - 4 x 172 + 3 x 12 = 724 um
+     - channels between partitions of a column at most 12 um
+   * - Spine
+     - 40 um
+     - samples, partial sums, broadcast and configuration bus (see the bus plan)
+   * - Die
+     - about 180 um x 750 um
+     - two partitions, the spine, and a south band of about 26 um
+
+Partition
+~~~~~~~~~
+
+In its own frame (R0) the partition's spine edge is east. The five macros line
+the west edge, stacked north to south, each turned so that its pin edge (M4)
+faces east toward the logic. Each channel's logic lies in a strip between its
+buffer and the spine edge, and the geometry unit lies beside the calibration
+macro. Every port is on M4 on the east edge, in one order from south to north.
+MY mirrors east and west and keeps that order, so both columns see the same pin
+sequence along the spine. The partition routes on M1 to M5 and the top may
+cross it on M6 and M7 only with the wires that the bus plan names.
+
+The partition is sized for 53% utilization in the final layout (cells and
+macros over the core), after scan, the clock tree and repair have added their
+8 to 24%.
+
+Bus plan
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Route
+     - Stations
+   * - Samples
+     - 384 into S0, 96 to each row
+     - south band to each row station on M5 and M7 in the spine
+     - S0 at the pins, S1 at each row
+   * - Partial sums
+     - 2 x 10 from each partition, 2 x 11 from each row
+     - row station to the south band, beside the samples
+     - row station adder, two south band stages
+   * - Update broadcast
+     - 32 + 2
+     - south band to every row
+     - registered in the south band
+   * - Configuration bus
+     - 12 + 32 + 2 + 8 selects out, 33 back from each partition
+     - shares the spine with the broadcast
+     - registered in the south band
+
+The longest hop, S0 to the north row's S1, is about 700 um of repeated M7,
+about 400 ps at SS with derates, so it stays within one cycle. Should it miss,
+every row gets one more station, keeping the depth equal. The repeaters and
+layers as built, and the latency per channel measured by the testbench, are
+recorded from the routed top in runs/.
+
 Size
 ----
 
@@ -522,4 +605,16 @@ Power
 The static drop is at most 2.5% per rail, shared between the levels because
 their drops add: 0.4% inside the partition, fed from its M5 pins, and 2.1% at
 the top. The macros count 2.5 mW for each sample buffer and 0.8 mW for each
-calibration macro.
+calibration macro, 10.8 mW per partition.
+
+The partition grid has M1 and M2 rails, M5 straps with the supply pins on M5,
+and straps over every macro. The top grid runs M6 and M7 down to the
+partitions' M5 pins, and an M8 and M9 mesh from the chip's bumps. Each bump is
+modelled as source points along the M9 strap under its pad.
+
+We expect about 1.2 W/mm2 (macros, flops at 1.125 GHz, clock tree). A grid of
+this kind read 1.3% of drop at 1.6 W/mm2 with each rail's bumps 50 um apart and
+sources along the strap under a 16 um pad. Drop scales with the power density
+and with the square of the bump pitch, so a per-rail pitch of 40 um gives about
+1.3% x (1.2 / 1.6) x (40 / 50)\ :sup:`2` = 0.6%, within the top's 2.1% with room
+for the density to come out higher than expected.
