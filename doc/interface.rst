@@ -228,7 +228,8 @@ partition ``p``'s window at ``0x01pxxx`` (``addr[15:12] = p``, offset
      - ``SLEW_LIMIT``
      - read / write
      - 0x3FFFF
-     - bits 17:0, largest ``|du|`` and ``|dv|`` that keep their rate
+     - bits 17:0, largest ``|du|`` and ``|dv|`` that keep their rate; the
+       reset value lets every rate through
    * - 0x18
      - ``STATUS``
      - read, write 1 clears
@@ -303,6 +304,10 @@ Ring reset alone (``ring_rst_n`` low, ``clk`` running):
   a request in progress and sees no new request until the ring reset ends; a
   write that the core had performed before it saw the reset stays performed;
 * the core's beam path and pointing control carry on.
+
+A request that arrives within five ``ring_clk`` edges after the core reset
+ends may get either response, since the reset flag takes two flops each way to
+withdraw; one that arrives later is performed.
 
 After a ring reset the master reissues any request whose response it did not
 receive. The first beat that the node takes is the one at the third rising

@@ -203,8 +203,10 @@ They are produced by ``model/farrow_design.py``.
      - -25.3 dB, -20.2 dB
 
 The band fills 0.89 of the sample rate, so no short interpolator is flat to
-its edge. The error above is the RMS over the band and over the fraction of the
-complex response against the ideal delay. ``FARROW_TAPS`` is 4; its choice is
+its edge. The error above is the RMS of the complex response against the ideal
+delay, over 256 fractions and 201 frequencies from 0 to the band edge. The
+peak errors are -8.6, -10.9 and -13.5 dB to 0.4 and -4.0, -4.7 and -5.8 dB to
+0.444, all at the band edge. ``FARROW_TAPS`` is 4; its choice is
 derived under Size.
 
 The rotator multiplies ``(yI + j yQ)`` by ``exp(-j 2 pi phi)``, where ``phi``
@@ -392,15 +394,17 @@ Call the timebase of that cycle ``t_d``. At the move:
   are at most ``SLEW_LIMIT``; otherwise both are sent as 0;
 * ``fcar = (fcar_base + bin * fcar_step) mod 2^24``, from the committed
   carrier pair;
-* status: a zero rate for a missing or mis-spaced predecessor sets
-  ``NORATE``; a late update sets ``LATE`` and counts in ``LATE_COUNT``; a zero
-  rate for the slew limit alone sets ``SLEW`` and counts in ``SLEW_COUNT``;
+* status: a missing or mis-spaced predecessor sets ``NORATE``, late or not;
+  a late update sets ``LATE`` and counts in ``LATE_COUNT``; an on-time,
+  well-spaced update whose rate is zeroed by the slew limit sets ``SLEW`` and
+  counts in ``SLEW_COUNT``;
 * ``u_prev``, ``v_prev``, ``epoch_prev`` take the update's ``u``, ``v`` and
   ``epoch``, and the valid bit is set, or cleared if the update is late.
 
 The valid bit is also cleared by a core reset, and at the end of the cycle in
 which the timebase reads ``(epoch_prev + 1024) mod 2^22`` when no update has
-moved since. W becomes empty at the end of the cycle in which the timebase
+moved since. A move in that same cycle takes precedence, and its own lateness
+sets or clears the bit. W becomes empty at the end of the cycle in which the timebase
 reads its switch sample ``s``, so the next move is at ``s + 1`` at the
 earliest.
 
