@@ -1,0 +1,39 @@
+include = "signoff/mesquite_ttd.limits.toml"
+design = "designs/mesquite_ttd.json"
+
+[files]
+synth = "build/mesquite_ttd/1_synth.v"
+odb = "build/mesquite_ttd/6_final.odb"
+gds = "build/mesquite_ttd/6_final.gds"
+
+[[macro]]
+name = "ttd_part"
+lef = "build/ttd_part/views/ttd_part.lef"
+gds = "build/ttd_part/views/ttd_part.gds"
+lib = { slow = "build/ttd_part/views/ttd_part_SS.lib", typical = "build/ttd_part/views/ttd_part_TT.lib", fast = "build/ttd_part/views/ttd_part_FF.lib" }
+report = "build/signoff/ttd_part/report.json"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/mesquite_ttd/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/mesquite_ttd/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, in the spine and in each partition"
+
+[power]
+workload = "test=workload"
