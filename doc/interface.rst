@@ -159,6 +159,14 @@ Configuration window
      - read 0, write ignored
      -
 
+Register accesses are acknowledged two cycles after ``cfg_sel`` stands on the
+pin, a ``CAL_HI`` write three cycles after it and a calibration read six, plus
+any wait for the geometry unit. ``cfg_rdata`` is 0 with the acknowledge of a
+write. A core reset drops an access that is still pending, with no
+acknowledge, and aborts a running geometry computation. The holding register is
+not reset, so a ``CAL_HI`` write after a reset must follow its own ``CAL_LO``
+write.
+
 A write of ``CAL_LO[w]`` only loads the partition's 32-bit holding register.
 A write of ``CAL_HI[w]`` writes ``{wdata, holding}`` to word ``w`` of the
 calibration macro in one macro cycle. A read of either half returns that half
@@ -339,5 +347,9 @@ Requests that meet
      - One error response
    * - Ring request while the ring node is in reset
      - Ignored; the master reissues it
+   * - Clear of a status bit or counter in the same cycle as its event
+     - The event wins: the bit stays set, the counter reads 1
+   * - Ring access to a partition window within 16 cycles after a core reset
+     - Waits until the partitions have left reset (three cycles behind the spine)
    * - Second ring request before the response
      - Not allowed by the ring protocol; the node's behaviour is undefined

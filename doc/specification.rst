@@ -272,16 +272,46 @@ not enabled). ``LC`` is 3.
      - S0 (south band), S1 (row station)
      - 2
    * - Partition
-     - input register, one sample of look-ahead, staging and buffer write,
-       buffer read and tap window (3), branch filters, Horner (3), rotator (2),
-       channel sum, output register
+     - input register, delay accumulator, read position, position pipeline
+       (3), tap select, tap register, branch filters, Horner (3), rotator
+       products, rounding and saturation, channel sum, output register
      - 16
    * - Spine out
-     - row station, south band tree (2), cascade add, output register
+     - row station pair add, south band landing, four-row add, cascade add,
+       output register
      - 5
    * - Total ``L``
      -
      - 23
+
+.. list-table:: Partition stages, counted from the cycle in which a sample stands on ``smp_in``
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - input register; the sample's word reaches the buffer's write register within 5
+   * - 2
+     - delay accumulator holds ``d(n)``
+   * - 3
+     - read position, which steers the word reads for the sample four behind
+   * - 4 to 6
+     - position pipeline
+   * - 7, 8
+     - tap select, tap register
+   * - 9
+     - branch filters
+   * - 10 to 12
+     - Horner steps; phase accumulator at 11, sine and cosine register at 12
+   * - 13, 14
+     - rotator products; sum, rounding and saturation
+   * - 15, 16
+     - channel sum, ``pbeam`` register
+
+At six taps one more sample of look-ahead adds a cycle from the accumulator
+on. The phase accumulator loads nine cycles after the delay accumulator, the
+depth from the read position to the rotator, so delay and phase switch on the
+same output sample.
 
 The partition's own latency ``P`` counts from the cycle in which a sample
 stands on its ``smp_in`` pins to the cycle in which its contribution stands on
@@ -343,9 +373,11 @@ For each broadcast update (``u``, ``v``, ``du``, ``dv``, ``bin``, ``fcar``,
 offset moves the delay but not the carrier phase: it only aligns this chip's
 samples with the upstream chips' beam.
 
-One multiplier is time-shared over the four channels. The results are ready
-within 200 cycles of the broadcast, inside the lead of ``T_LEAD`` = 256
-cycles.
+One multiplier, taking four bits of its multiplier operand a cycle, is
+time-shared over the four channels. The results are ready 150 cycles after the
+last beat of the broadcast, inside the lead of ``T_LEAD`` = 256 cycles, and the
+unit holds the calibration macro for about 113 of them. A ``pt_apply`` that
+comes before the results are ready is ignored, like one with no broadcast.
 
 Maximum programmed delay
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -459,8 +491,8 @@ its hop reduced by one. It forwards every response unchanged, so that only the
 master removes responses. A forwarded beat leaves ``ring_out`` two
 ``ring_clk`` cycles after it entered. The master has at most one request on
 the ring and sends nothing more until the response has returned; the node
-therefore holds one response packet and sends it on the first two free output
-beats.
+therefore holds one response packet and sends it on the first two
+consecutive free output beats, so that the two beats of a packet stay together.
 
 The full register map, the crossing between the ring and the core, and what
 each reset does are given in doc/interface.rst.
