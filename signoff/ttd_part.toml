@@ -30,3 +30,21 @@ reason = "scan chains are stitched after placement"
 
 [power]
 workload = "test=workload"
+
+# PORT BUDGETS
+# The partition's own budgets from the specification, the same for every mirrored instance
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.05, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.05, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3

@@ -1,0 +1,75 @@
+NUM_CORES := 4
+export NUM_CORES
+BLOCK_MAKE := $(MAKE) -f flow/lib/block.mk
+CHECK := openroad -python -no_splash -exit scripts/check_floorplan.py
+
+.PHONY: all test ci bench ci-place early check-floorplan check-floorplan-fault signoff flat-timing scan-shift scan-shift-fault
+
+all: ttd_part-handoff mesquite_ttd-handoff
+
+# BLOCKS
+# make BLOCK-STAGE runs one stage from the saved database of the stage before it
+ttd_part-%:
+	$(BLOCK_MAKE) BLOCK=ttd_part $*
+
+# The top places the partition's abstract and times it by its views; its GDS takes the partition's
+mesquite_ttd-synth:
+	$(BLOCK_MAKE) BLOCK=mesquite_ttd synth
+
+mesquite_ttd-gds mesquite_ttd-handoff: ttd_part-views ttd_part-gds
+	$(BLOCK_MAKE) BLOCK=mesquite_ttd $(subst mesquite_ttd-,,$@)
+
+mesquite_ttd-%: ttd_part-views
+	$(BLOCK_MAKE) BLOCK=mesquite_ttd $*
+
+# CONTINUOUS INTEGRATION
+test: ci
+
+ci: bench ci-place early
+
+bench:
+	signoff run signoff/ttd_part.toml --only lock,design,bench
+	signoff run signoff/mesquite_ttd.toml --only lock,design,bench
+
+ci-place: ttd_part-place
+	$(CHECK) ttd_part build/ttd_part/place.odb
+
+early: ttd_part-place mesquite_ttd-synth
+	signoff run signoff/ttd_part.toml --early build/ttd_part/place.odb
+	signoff run signoff/mesquite_ttd.toml --early build/mesquite_ttd/synth.v
+
+check-floorplan: ttd_part-place
+	$(CHECK) ttd_part build/ttd_part/place.odb
+
+# The check must reject a partition with a port moved off the spine edge and one with a macro turned away
+check-floorplan-fault: ttd_part-place
+	! $(CHECK) ttd_part build/ttd_part/place.odb --fault pin
+	! $(CHECK) ttd_part build/ttd_part/place.odb --fault macro
+
+# SCAN SHIFT
+# Every chain of the final netlists shifts a random pattern from scan_in to scan_out
+SCAN_LIBS = LIBS="$$($(MAKE) -s -f flow/lib/block.mk BLOCK=ttd_part print-std-libs CORNER=SS)"
+
+scan-shift: ttd_part-final mesquite_ttd-final
+	$(SCAN_LIBS) python3 scripts/scan_shift.py ttd_part build/ttd_part/final.v
+	$(SCAN_LIBS) python3 scripts/scan_shift.py mesquite_ttd build/mesquite_ttd/final.v build/ttd_part/final.v
+
+# The simulation must reject a netlist with one scan input tied low
+scan-shift-fault: ttd_part-final
+	! $(SCAN_LIBS) python3 scripts/scan_shift.py ttd_part build/ttd_part/final.v --fault
+
+# SIGN-OFF
+signoff: ttd_part-gds ttd_part-views mesquite_ttd-gds
+	$(CHECK) ttd_part build/ttd_part/final.odb
+	$(CHECK) mesquite_ttd build/mesquite_ttd/final.odb
+	$(MAKE) scan-shift flat-timing
+	signoff run signoff/ttd_part.toml
+	signoff run signoff/mesquite_ttd.toml
+
+# FLAT TIMING
+# Both levels' routed netlists and parasitics in one session a mode and corner
+
+flat-timing: mesquite_ttd-final ttd_part-final
+	for mode in func shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner LIBS="$$($(MAKE) -s -f flow/lib/block.mk BLOCK=mesquite_ttd print-libs CORNER=$$corner)" \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl || exit 1; done; done

@@ -1,0 +1,21 @@
+set input route
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+
+# OUTPUTS
+# Written ahead of extraction, which drops the router's patches
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out/final.v
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so one file serves every corner
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $out/final.spef
+read_spef $out/final.spef
+
+# REPORTS
+stage_report final
+report_clock_skew -digits 1 > $out/reports/final_skew.txt
+check_antennas -report_file $out/reports/final_antenna.rpt

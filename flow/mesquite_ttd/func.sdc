@@ -1,0 +1,83 @@
+# CLOCKS
+create_clock -name clk -period 888.889 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+create_clock -name ring_clk -period 8000 [get_ports ring_clk]
+set_clock_uncertainty 200 [get_clocks ring_clk]
+
+# MODE
+# Functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memories inside the partitions have a typical view only, which counts when both levels are timed flat
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+# Timing views for chip top are written without a driver, which chip top times itself
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+# Counted from the mean clock arrival at the registers of each clock
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+set_input_delay {*}$core -min 0 [get_ports {smp_in[*]}]
+set_input_delay {*}$core -max 320 [get_ports {smp_in[*]}]
+set_input_delay {*}$core -min 0 [get_ports {casc_in_*}]
+set_input_delay {*}$core -max 400 [get_ports {casc_in_*}]
+set_input_delay {*}$core -min 0 [get_ports {pnt_valid pnt_data[*]}]
+set_input_delay {*}$core -max 480 [get_ports {pnt_valid pnt_data[*]}]
+set_output_delay {*}$core -min 0 [get_ports {beam_out_*}]
+set_output_delay {*}$core -max 400 [get_ports {beam_out_*}]
+set_output_delay {*}$core -min 0 [get_ports pnt_ready]
+set_output_delay {*}$core -max 480 [get_ports pnt_ready]
+
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_*}]
+set_input_delay {*}$ring -max 3600 [get_ports {ring_in_*}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_*}]
+set_output_delay {*}$ring -max 3600 [get_ports {ring_out_*}]
+
+set_input_delay {*}$core -min 50 [get_ports scan_en]
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+
+# SCAN PORTS
+# With scan_en low the scan inputs reach only the flops' scan inputs, which ignore them, and the scan
+# outputs carry nothing that the panel reads. The partitions' timing views keep their scan arcs without
+# the flops' condition on scan_en, so these paths are held to the 3 ns that they have in shift mode
+# (5 ns less the tester's 2 ns) instead of one core period. Chain 51 counts from ring_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 51} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core 0 [get_ports $core_scan_in]
+set_output_delay {*}$core 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring 0 [get_ports {scan_in[51]}]
+set_output_delay {*}$ring 0 [get_ports {scan_out[51]}]
+set_max_delay 3000 -from [get_ports {scan_in[*]}]
+set_max_delay 3000 -to [get_ports {scan_out[*]}]
+
+# ASYNCHRONOUS RESETS
+# Each reset reaches only its own two-flop synchronizer, whose release must settle within one core period
+set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A synchronizer has no hold requirement on its asynchronous input
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CLOCK CROSSINGS
+# The request, acknowledge and reset levels cross through two-flop synchronizers, and the request and
+# response words stay still while their level crosses, so every path between the clocks is bounded
+# to one core period of wire and logic
+set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The first stages of the synchronizers have no hold requirement on the other clock
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_spine/u_ring_cdc/u_ack_sync/meta*/D u_spine/u_ring_cdc/u_flag_sync/meta*/D}]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_spine/u_ring_cdc/u_request_sync/meta*/D u_spine/u_ring_cdc/u_ring_live_sync/meta*/D u_spine/u_ring_cdc/u_flag_ack_sync/meta*/D}]

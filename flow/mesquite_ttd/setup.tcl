@@ -1,0 +1,49 @@
+# CORNERS
+# Placement is timed at the slow corner alone, and from the clock tree on both corners are repaired
+set corners [expr {$input in {synth floorplan gpl} ? {SS} : {SS FF}}]
+set flow_mode func
+set flow_free_ports {scan_en}
+
+# FLOORPLAN
+# The partitions' own size comes from their abstract
+set core_margin 1.08
+set band_height 49.68
+set spine_width 40.5
+set row_channel 2.16
+set partition_halo 1.08
+set tap_distance 25
+
+# PINS
+set pin_layer M5
+set pin_depth 0.192
+
+# PLACEMENT
+set place_density 0.55
+set place_timing_driven 0
+set place_setup_margin 0
+set clock_wire_layer M7
+
+# REPAIR
+set cts_setup_margin 0
+set hold_margin 4
+set hold_max_buffer_percent 30
+# ring_clk's 200 ps of hold uncertainty takes several buffers a path, so the delay cells are freed
+set hold_delay_cells {*/HB4xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R}
+
+# THRESHOLD FLAVOURS
+# SLVT is held under the specification's 28% of cells with a point to spare
+set slvt_share 0.27
+set slvt_margin 40
+
+# SCAN
+# Chains 48 to 50 on clk and 51 on ring_clk, in the spine
+set scan_plan {{clk 3 48} {ring_clk 1 51}}
+set scan_max_flops 1500
+set scan_strip_height 4.32
+set scan_not_last {*u_ack_sync/meta* *u_flag_sync/meta* *u_request_sync/meta* *u_ring_live_sync/meta* *u_flag_ack_sync/meta*}
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set grt_setup_margin 0
