@@ -37,3 +37,19 @@ reason = "scan chains are stitched after placement, in the spine and in each par
 
 [power]
 workload = "test=workload"
+
+# PORT DRIVERS, LOADS AND SHIFT BUDGETS
+# The functional budgets are the locked ones; every port has the same driver and load in both modes
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
