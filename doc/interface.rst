@@ -125,6 +125,8 @@ An update is six consecutive beats with ``pt_valid`` high:
      - ``bin`` in bits 21:16, ``casc`` in bits 15:0
 
 ``pt_apply`` is high for one cycle, at least 220 cycles after the last beat.
+The geometry results are ready 150 cycles after the last beat stands on the
+pins, and a ``pt_apply`` that comes earlier is ignored.
 The sample that stands on ``smp_in`` in the cycle in which ``pt_apply`` stands
 on its pin is the partition's switch sample: it is the first processed with the
 new delay and phase. A second broadcast never starts before the ``pt_apply`` of
@@ -316,6 +318,9 @@ Ring reset alone (``ring_rst_n`` low, ``clk`` running):
 A request that arrives within five ``ring_clk`` edges after the core reset
 ends may get either response, since the reset flag takes two flops each way to
 withdraw; one that arrives later is performed.
+
+A ring access takes 90 to 100 ``clk`` cycles from the header beat to the
+response when the core is idle, longer when it meets a geometry computation.
 
 After a ring reset the master reissues any request whose response it did not
 receive. The first beat that the node takes is the one at the third rising

@@ -26,6 +26,10 @@ RING_TIMING = (10, 36, 360)
 CFG_TIMING = (1, 3, 20)
 CFG_WAITING = 240
 
+# A ring access that meets no core reset and no geometry computation takes 90 to 99 clk
+# cycles in the testbench, so setup writes before the first update are planned at 120.
+RING_UNHINDERED = 120
+
 IMPULSE = (31, -32)
 
 
@@ -200,10 +204,10 @@ class TopCase:
         for row in range(first, last + 1):
             self.reset_n[row] = 0
 
-    def calibrate(self, partition, word, value, load_low=True):
+    def calibrate(self, partition, word, value, load_low=True, longest=None):
         if load_low:
-            self.ring.write(partition_address(partition, cal_low(word)), value & 0xFFFFFFFF)
-        self.ring.write(partition_address(partition, cal_high(word)), value >> 32)
+            self.ring.write(partition_address(partition, cal_low(word)), value & 0xFFFFFFFF, longest=longest)
+        self.ring.write(partition_address(partition, cal_high(word)), value >> 32, longest=longest)
 
     def build(self, folder, number):
         if self.ring.last_row() > self.length:
@@ -216,6 +220,7 @@ class TopCase:
         model = TopModel()
         expect = model.run(rows, accesses, self.offers)
         self.moves = model.moves
+        self.model = model
 
         stim = []
         for row, (reset_n, cascade_valid, cascade_i, cascade_q, samples) in enumerate(rows):
@@ -246,36 +251,70 @@ def impulse_preamble(case, first):
     return first + 12 * LANES
 
 
+# Element positions (x, y) of each partition in the workload, and the offsets of its channels
+WORKLOAD_POSITIONS = [
+    (-55.0, 30.0),
+    (40.0, -25.0),
+    (-70.0, -12.5),
+    (62.5, 45.0),
+    (-20.0, 50.0),
+    (15.0, -40.0),
+    (-35.0, 20.0),
+    (70.0, 5.0),
+]
+
+
+def workload_offsets(partition, channel):
+    delay_offset = 100.0 + 5.25 * channel + 2.0 * partition
+    phase_offset = (0.37 + 0.23 * channel + 0.11 * partition) % 1.0
+    return delay_offset, phase_offset
+
+
+WORKLOAD_UPDATES = 5
+WORKLOAD_HOLD = 1400
+WORKLOAD_READ = (5, 2)          # partition and update whose move a calibration read meets
+
+
 def top_workload():
     """Sustained workload: impulse preamble for per-lane latency at zero delay, random samples on
-    every lane, then all four channels of the farthest partition steered by slewing updates every
-    1,024 cycles, most of them queued behind the waiting one, with the cascade on."""
-    case = TopCase(6800, 101)
+    every lane, then all 32 lanes steered by slewing updates every 1,024 cycles, most of them queued
+    behind the waiting one, with the cascade on. The last update is followed by more than 1,024
+    samples without one, so every channel stops stepping, and a calibration read of one partition
+    meets the geometry computation of an update."""
+    carrier_bin = 5
+    setup = 40 + (1 + 8 + 4 * 8) * RING_UNHINDERED + 25
+    first_epoch = setup + 305
+    last_switch = first_epoch + 1024 * (WORKLOAD_UPDATES - 1)
+    case = TopCase(last_switch + WORKLOAD_HOLD, 101)
     case.random_samples(range(LANES), 0, 250)
     after = impulse_preamble(case, 260)
-    case.random_samples(range(LANES), after + 40, 2200)
-    partition = 6
-    in_use = [lane_of(partition, channel) for channel in range(4)]
-    case.random_samples(in_use, 2200, case.length)
+    case.random_samples(range(LANES), after + 40, case.length)
 
-    carrier_bin = 5
+    # one CAL_LO write per partition, since the holding register keeps it for the CAL_HI writes
     ring = case.ring
     ring.wait(40)
-    ring.write(FCAR_STEP, carrier(10.4 / carrier_bin))
-    offsets = [(120.5, 0.37), (60.0, 0.13), (101.25, 0.92), (75.3, 0.71)]
-    for channel, (delay_offset, phase_offset) in enumerate(offsets):
-        value = calibration(-55.0, 30.0, delay_offset, phase_offset)
-        case.calibrate(partition, 4 * carrier_bin + channel, value, load_low=channel == 0)
+    ring.write(FCAR_STEP, carrier(10.4 / carrier_bin), longest=RING_UNHINDERED)
+    for partition, (x, y) in enumerate(WORKLOAD_POSITIONS):
+        for channel in range(4):
+            value = calibration(x, y, *workload_offsets(partition, channel))
+            case.calibrate(partition, 4 * carrier_bin + channel, value, load_low=channel == 0, longest=RING_UNHINDERED)
     start = case.setup_done()
+    if start != setup:
+        raise ValueError("setup ends at row %d, not %d" % (start, setup))
 
-    first_epoch = start + 305
-    for index in range(5):
+    for index in range(WORKLOAD_UPDATES):
         row = start if index == 0 else start + 55 + 1024 * (index - 1)
         case.offer(row, first_epoch + 1024 * index, carrier_bin, -0.6 + 0.3 * index, 0.4 - 0.2 * index)
 
     ring.wait(start + 20)
     ring.write(CTRL, 1)
     case.cascade_input(start + 400, case.length, (-28000, -28000), (28000, 28000))
+
+    # a queued update moves in the cycle after the previous switch sample
+    partition, index = WORKLOAD_READ
+    move = first_epoch + 1024 * (index - 1) + 1
+    ring.wait(move - 10)
+    ring.read(partition_address(partition, cal_high(4 * carrier_bin)))
     ring.wait(start + 3400)
     ring.read(STATUS)
     ring.read(PNT_COUNT)
@@ -542,6 +581,10 @@ def top_ring_fwd():
 
 RESET_ROWS = 4
 
+# The geometry results are ready 150 cycles after the last beat of a broadcast. A pt_apply that
+# comes before them is ignored, and the cases place one at most this many cycles after the beat.
+IGNORED_APPLY_LATEST = 140
+
 
 class PartitionCase:
     def __init__(self, length, seed):
@@ -553,6 +596,8 @@ class PartitionCase:
         self.channels = [[(0, 0)] * length for _ in range(4)]
         self.cfg = OperationPlan(CFG_TIMING)
         self.previous = (0, 0)
+        self.ignored_applies = []
+        self.words = {}
 
     def random_samples(self, channels, start, stop):
         for channel in channels:
@@ -576,25 +621,48 @@ class PartitionCase:
     def apply(self, row):
         self.applies[row] = 1
 
-    def calibrate(self, word, value, load_low=True):
-        if load_low:
-            self.cfg.write(cal_low(word), value & 0xFFFFFFFF)
-        self.cfg.write(cal_high(word), value >> 32)
+    def early_apply(self, row):
+        """A pt_apply before the geometry results are ready. It is driven but not given to the
+        model, since the partition ignores it."""
+        self.ignored_applies.append(row)
 
-    def build(self, folder, number):
-        if self.cfg.last_row() > self.length:
-            raise ValueError("configuration accesses run to row %d, past the stimulus" % self.cfg.last_row())
+    def calibrate(self, word, value):
+        self.cfg.write(cal_low(word), value & 0xFFFFFFFF)
+        self.cfg.write(cal_high(word), value >> 32)
+        self.words[word] = value
+
+    def last_beat_before(self, row):
+        for earlier in range(row - 1, -1, -1):
+            if self.beats[earlier] is not None:
+                return earlier
+            if self.applies[earlier]:
+                return None
+        return None
+
+    def rows(self):
+        """Rows as the model sees them, without the pt_apply pulses that the partition ignores."""
         rows = []
         for row in range(self.length):
             beat = self.beats[row]
             samples = pack_samples([self.channels[channel][row] for channel in range(4)])
             rows.append((self.reset_n[row], int(beat is not None), self.applies[row], beat or 0, samples))
+        return rows
+
+    def build(self, folder, number):
+        if self.cfg.last_row() > self.length:
+            raise ValueError("configuration accesses run to row %d, past the stimulus" % self.cfg.last_row())
+        for row in self.ignored_applies:
+            last_beat = self.last_beat_before(row)
+            if last_beat is None or row - last_beat > IGNORED_APPLY_LATEST or self.applies[row]:
+                raise ValueError("the pt_apply at row %d does not come before the results of a broadcast" % row)
+        rows = self.rows()
         model = PartitionModel()
         expect = model.run(rows, self.cfg.schedule())
         self.moves = model.broadcasts
 
         stim = []
-        for reset_n, beat_valid, apply, beat, samples in rows:
+        for row, (reset_n, beat_valid, apply, beat, samples) in enumerate(rows):
+            apply |= int(row in self.ignored_applies)
             word = reset_n << 82
             word |= beat_valid << 81
             word |= apply << 80
@@ -646,13 +714,44 @@ def part_impulse():
     return case
 
 
+# Jumps: the switch samples of each direction take all 16 values modulo 16
+JUMP_FIRST = 3000
+JUMP_SWITCHES = 32
+JUMP_BIN = 22
+JUMP_EARLY = 2                  # the switch whose broadcast also gets an early pt_apply
+
+# Phase: every channel's phase starts at 2^24 - 2,048 modulo 2^24 and steps by two a sample, so
+# its top eight bits change within 64 LSBs of a carry for 32 samples, 992 samples after the switch
+PHASE_BIN = 8
+PHASE_U = 31                    # s18.17; x * u / 2 = 31,744 LSBs of delay
+PHASE_CARRIER = 512             # u24.16; the phase is twice the delay
+PHASE_POSITION = 8.0            # x, so that a du of one LSB gives a delay rate of one LSB
+PHASE_SWITCH = JUMP_FIRST + 256 * JUMP_SWITCHES + 300
+
+
+def jump_switch(index):
+    return JUMP_FIRST + 256 * index + index // 2
+
+
+def phase_offsets(channel):
+    # 2 * doff + poff is 255 modulo 256 in their LSBs, which puts 0xFF in bits 23:16 of the phase
+    return 100.0 + 3.0 * channel, (0xFF + 0x4000 * channel) / 65536
+
+
 def part_steps():
     """Delay steps over the whole range with large phase steps: from zero to the top of the
     range, back to zero with a rate, then to a mid-range fraction; a pt_apply without a
-    broadcast in between is ignored."""
-    case = PartitionCase(3050, 203)
+    broadcast in between is ignored.
+
+    Then delay jumps of 66 to 192 samples up and down the range, whose switch samples take all 16
+    values modulo 16 in each direction, so that in some switches a shadow word lands in the swap
+    cycle, in each of the four word slots; one broadcast also gets a pt_apply before its results
+    are ready, which is ignored. Last, phase accumulators that step by two LSBs a sample just below
+    a carry of their low 24 bits, with no update for more than 1,024 samples after the switch."""
+    case = PartitionCase(PHASE_SWITCH + 1300, 203)
     case.random_samples(range(4), 0, case.length)
-    case.cfg.wait(10)
+    cfg = case.cfg
+    cfg.wait(10)
     positions = [(120.0, 0.0), (-112.0, 0.0), (60.0, 50.0), (-30.0, -90.0)]
     channel_words(case, 7, positions, [(104.0, 0.0), (112.3, 0.5), (110.0, 0.25), (100.0, 0.8)])
 
@@ -663,6 +762,23 @@ def part_steps():
     case.apply(2000)
     case.broadcast(2100, 0.123, -0.456, carrier(3.7), 7, rate=(0, 0))
     case.apply(2648)
+
+    # JUMPS
+    cfg.wait(2200)
+    channel_words(case, JUMP_BIN, positions, [(104.0, 0.3), (112.3, 0.5), (110.0, 0.25), (100.0, 0.8)])
+    for channel in range(4):
+        case.calibrate(4 * PHASE_BIN + channel, calibration(PHASE_POSITION, 0.0, *phase_offsets(channel)))
+    for index in range(JUMP_SWITCHES):
+        switch = jump_switch(index)
+        direction = 1 if index % 2 == 0 else -1
+        case.broadcast(switch - 232, 0.8 * direction, 0.1 * direction, carrier(7.9), JUMP_BIN, rate=(0, 0))
+        case.apply(switch)
+        if index == JUMP_EARLY:
+            case.early_apply(switch - 232 + 5 + 130)
+
+    # PHASE
+    case.broadcast(PHASE_SWITCH - 300, PHASE_U, 0, PHASE_CARRIER, PHASE_BIN, rate=(1, 0))
+    case.apply(PHASE_SWITCH)
     return case
 
 
@@ -720,11 +836,20 @@ def part_cfg():
     return case
 
 
+# The words of bin 61 have x = 0, so the rate is y * dv. Whether its end point leaves the range
+# depends on the top four bits of y, which the serial multiplier adds last: y = -1 and -2 leave it
+# only without them, y = 16 only with them.
+END_POINT_POSITIONS = [(0.0, -1.0), (0.0, -2.0), (0.0, 16.0), (0.0, 0.5)]
+END_POINT_OFFSETS = [(220.0, 0.1), (221.0, 0.35), (220.0, 0.6), (100.0, 0.85)]
+END_POINT_DV = 1 << 16
+
+
 def part_clamp():
     """Delay and rate limits: start below zero and above the range, rates that would leave the
-    range at either end, extreme positions, cosines, rates and cascade offset; the clamp count is
-    read after each computation and cleared by a write."""
-    case = PartitionCase(4100, 205)
+    range at either end, extreme positions, cosines, rates and cascade offset, and rates whose
+    clamp depends on the top four bits of y; the clamp count is read after each computation and
+    cleared by a write."""
+    case = PartitionCase(4700, 205)
     case.random_samples(range(4), 0, case.length)
     cfg = case.cfg
     cfg.wait(10)
@@ -733,19 +858,22 @@ def part_clamp():
     channel_words(case, 60, positions, offsets)
 
     updates = [
-        (0.5, 0.0, (0, 0), 0),
-        (-0.9, 0.0, (-183501, 0), 0),
-        (0.9, 0.0, (235930, 0), 0),
-        ((1 << 17) - 1, -(1 << 17), ((1 << 18) - 1, -(1 << 18)), 0xFFFF),
-        (-(1 << 17), (1 << 17) - 1, (-(1 << 18), (1 << 18) - 1), 0x0001),
-        (0.0, 0.0, (-(1 << 18), 0), 0x8000),
+        (0.5, 0.0, (0, 0), 0, 60),
+        (-0.9, 0.0, (-183501, 0), 0, 60),
+        (0.9, 0.0, (235930, 0), 0, 60),
+        ((1 << 17) - 1, -(1 << 17), ((1 << 18) - 1, -(1 << 18)), 0xFFFF, 60),
+        (-(1 << 17), (1 << 17) - 1, (-(1 << 18), (1 << 18) - 1), 0x0001, 60),
+        (0.0, 0.0, (-(1 << 18), 0), 0x8000, 60),
+        (0.0, 0.0, (0, END_POINT_DV), 0, 61),
     ]
-    for index, (u, v, rate, cascade) in enumerate(updates):
+    for index, (u, v, rate, cascade, carrier_bin) in enumerate(updates):
         switch = 600 + 600 * index
-        case.broadcast(switch - 300, u, v, carrier(17.3), 60, cascade, rate=rate)
+        case.broadcast(switch - 300, u, v, carrier(17.3), carrier_bin, cascade, rate=rate)
         case.apply(switch)
         cfg.wait(switch - 300 + 240)
         cfg.read(CLAMP_COUNT)
+        if index == 0:
+            channel_words(case, 61, END_POINT_POSITIONS, END_POINT_OFFSETS)
         if index == 3:
             cfg.write(CLAMP_COUNT, 0)
     return case

@@ -850,12 +850,13 @@ module mesquite_ttd_tb;
     for (int k = 0; k <= 64; k++)
       sine[k] = int'($floor(127.0 * $sin(2.0 * 3.14159265358979 * k / 256.0) + 0.5));
 
-    // Bin 0 and u = v = 0, switching 700 samples ahead
+    // Bin 0 and u = v = 0, switching 700 samples ahead. The check runs on past the 1,024 steps
+    // after the switch, so that a rate which should be zero shows in the delay or the phase.
     @(posedge ring_clk);
     steer_epoch = (model_time + 700) % (1 << 22);
     offered = {22'(steer_epoch), 6'd0, 18'd0, 18'd0};
     offer_update = 1'b1;
-    while (model_time < steer_epoch + 400)
+    while (model_time < steer_epoch + 1200)
       @(posedge ring_clk);
     if (offer_update)
       report_error("the update of the bench's own was never accepted");

@@ -248,6 +248,49 @@ module ttd_part_tb;
     sweep_started = 1'b1;
   endtask
 
+  // CLAMP COUNT PAST BIT 14
+  // After the clamp case the count is cleared, and every update that follows clamps the delay
+  // of all four channels (u = v = 0 and the largest cascade offset), so it adds four.
+  localparam int COUNT_UPDATES = 4097;
+  localparam int COUNT_PERIOD = 227;       // six beats, pt_apply 221 cycles after the last, one more
+  localparam int COUNT_APPLY = 226;
+  localparam int COUNT_LEAD = 20;
+  localparam logic [5:0] COUNT_BIN = 6'd60;
+  logic count_planned = 1'b0;
+  int count_start = 1 << 30;
+
+  task automatic plan_count();
+    sweep_start = 0;
+    while (operations[sweep_start][63:56] != 8'h00 && sweep_start < MAX_OPERATIONS - 4)
+      sweep_start++;
+    sweep_end = sweep_start + 1;
+    add_operation(8'h01, CLAMP_COUNT, 32'd0);
+    add_operation(8'h05, 12'h000, 32'd0);
+    add_operation(8'h02, CLAMP_COUNT, 32'(16'(4 * COUNT_UPDATES)));
+    add_operation(8'h00, 12'h000, 32'd0);
+    count_planned = 1'b1;
+  endtask
+
+  task automatic start_count();
+    $display("cycle %0d: %0d updates that clamp every channel", cycle, COUNT_UPDATES);
+    count_start = cycle + COUNT_LEAD;
+    operations[sweep_start + 2][31:0] = 32'(count_start + COUNT_UPDATES * COUNT_PERIOD + COUNT_LEAD);
+    operation_index = sweep_start + 1;
+    operations_done = 1'b0;
+    ready_cycle = cycle + 1;
+    sweep_started = 1'b1;
+  endtask
+
+  task automatic drive_count();
+    int offset = cycle - count_start;
+    int phase = offset % COUNT_PERIOD;
+    if (offset < 0 || offset >= COUNT_UPDATES * COUNT_PERIOD)
+      return;
+    pt_valid = phase < 6;
+    pt_apply = phase == COUNT_APPLY;
+    pt_data = phase == 5 ? {10'd0, COUNT_BIN, 16'hFFFF} : 32'd0;
+  endtask
+
   // OUTPUT CHECK
   task automatic compare_line(input int at);
     logic [23:0] line = expected[at];
@@ -360,11 +403,14 @@ module ttd_part_tb;
     end
     if (!rst_n && reset_cycles < 3)
       reset_cycles++;
+    drive_count();
     drive_configuration();
     if (cycle >= lines && cycle - lines < own_cycles && operations_done)
       drive_own();
     if (cycle >= lines + own_cycles && own_cycles > 0 && operations_done && !pending && !sweep_started)
       start_sweep();
+    else if (cycle >= lines && count_planned && operations_done && !pending && !sweep_started)
+      start_count();
     else if (cycle >= lines + own_cycles && operations_done && !pending)
       finish_run();
   end
@@ -410,11 +456,13 @@ module ttd_part_tb;
         own_cycles = OWN_CYCLES;
         plan_sweep();
       end
+      if (test == "clamp")
+        plan_count();
 
       fork
         forever #(period_ns / 2.0) clk = ~clk;
         begin
-          #(lines * period_ns + 20000.0);
+          #((lines + (count_planned ? COUNT_UPDATES * COUNT_PERIOD : 0)) * period_ns + 20000.0);
           report_error("watchdog: the run did not finish");
           finish_run();
         end

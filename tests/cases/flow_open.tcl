@@ -1,0 +1,2 @@
+set input floorplan
+source flow/lib/open.tcl

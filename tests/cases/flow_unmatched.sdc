@@ -1,0 +1,33 @@
+# CLOCK
+create_clock -name clk -period 888.889 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Functional mode holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The macros have a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x64}]
+
+# DRIVERS AND LOADS
+# Timing views for the top are written without a driver, which the top times itself
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3 [all_outputs]
+
+# PORT BUDGETS
+# Counted from the mean clock arrival at the partition's registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 50 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 500 [all_inputs -no_clocks]
+set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 500 [all_outputs]
+# A port that the partition does not have
+set_input_delay {*}$outside -max 500 [get_ports smp_valid]
