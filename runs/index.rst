@@ -1,0 +1,115 @@
+Runs
+====
+
+Every figure is at the SS corner with 5% OCV, 10% on the macros, scan flops
+and 25 ps of setup uncertainty, from the flow's own timer (not sign-off). WNS
+and TNS are setup slack, hold is the worst hold slack, overflow is the global
+router's, and area is standard-cell area without macros. A dash means the stage
+was not reached or not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - r01
+     - ``ttd_part``
+     - before fa588d3
+     - placement
+     - -111.3
+     - -6,724.6
+     - -12.3
+     - -
+     - -
+     - 94,226
+     - 11,441
+   * - r02
+     - ``ttd_part``
+     - 5dbc05b
+     - placement (CI flow)
+     - +1.5
+     - 0
+     - +31.3
+     - -
+     - -
+     - 72,607
+     - 9,552
+   * - r03
+     - ``ttd_part``
+     - 78b6c79 + flow edits
+     - placement
+     - +4.3
+     - 0
+     - +25.7
+     - -
+     - -
+     - 70,928
+     - 9,398
+   * - r03
+     - ``ttd_part``
+     - same
+     - clock tree
+     - +1.4
+     - 0
+     - +7.3
+     - -
+     - -
+     - 74,866
+     - 9,805
+   * - r03
+     - ``ttd_part``
+     - same
+     - global route
+     - +0.1
+     - 0
+     - +8.0
+     - 0
+     - -
+     - 75,046
+     - 9,821
+   * - r04
+     - ``mesquite_ttd``
+     - same
+     - placement
+     - +0.3
+     - 0
+     - -167.4
+     - -
+     - -
+     - 10,751
+     - -
+   * - r04
+     - ``mesquite_ttd``
+     - same
+     - clock tree
+     - -30.2
+     - -202.2
+     - -6.1
+     - -
+     - -
+     - 14,277
+     - 2,305
+   * - r04
+     - ``mesquite_ttd``
+     - same
+     - global route
+     - -23.8
+     - -28.6
+     - -44.3
+     - 0
+     - -
+     - 14,759
+     - 2,357
+
+The top's cell counts are the spine's own cells; the partitions are counted in
+their own rows. runs/layout_top.png is drawn by scripts/placement_picture.py
+from the placed top of r04 and the partition of r03.
