@@ -1,9 +1,10 @@
 NUM_CORES := 4
 export NUM_CORES
+FLOW_HOME ?= /opt/orfs/flow
 BLOCK_MAKE := $(MAKE) -f flow/lib/block.mk
 CHECK := openroad -python -no_splash -exit scripts/check_floorplan.py
 
-.PHONY: all test ci bench ci-place early check-floorplan check-floorplan-fault signoff flat-timing scan-shift scan-shift-fault
+.PHONY: all test ci bench ci-place early check-floorplan check-floorplan-fault signoff flat-timing scan-shift scan-shift-fault flow-gate-fault
 
 all: ttd_part-handoff mesquite_ttd-handoff
 
@@ -45,6 +46,10 @@ check-floorplan: ttd_part-place
 check-floorplan-fault: ttd_part-place
 	! $(CHECK) ttd_part build/ttd_part/place.odb --fault pin
 	! $(CHECK) ttd_part build/ttd_part/place.odb --fault macro
+
+# The flow must stop on a constraint that matches nothing
+flow-gate-fault: ttd_part-floorplan
+	! FLOW_SDC=tests/cases/flow_unmatched.sdc $(BLOCK_MAKE) BLOCK=ttd_part run SCRIPT=tests/cases/flow_open.tcl
 
 # SCAN SHIFT
 # Every chain of the final netlists shifts a random pattern from scan_in to scan_out

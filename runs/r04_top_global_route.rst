@@ -20,9 +20,9 @@ node's request registers next to ``cfg_ctrl``, or a bound that the
 specification allows for a held word (it is stable for at least two
 ``ring_clk`` cycles before the request level is seen), with its reason.
 
-The worst hold misses (-44.3 ps) are on ``scan_in`` ports that go straight to
-a partition's scan pin, whose input budget in shift mode leaves no hold margin
-in the functional corner setup; hold repair of the ports is still open.
+The worst hold misses (-44.3 ps, -43.5 ps) run from ``scan_in`` ports to the
+partitions' scan inputs, with 156 endpoints failing in all. Their cause is not
+diagnosed yet, and hold repair at the top is open.
 
 The clock tree's setup skew between the south band's S0 and a row station's S1
 is 241 ps (source 659 ps, target 423 ps); the sample hop still closes.

@@ -76,7 +76,7 @@ def check_utilization(design, stage, dbu):
 
 
 def check_macros(block, design, values, dbu):
-    """Memories face their pin edge east, to the logic; partitions face theirs to the spine."""
+    """Memories turn their pin edge east to the logic, and partitions turn theirs to the spine."""
     if block == "ttd_part":
         halo_x, halo_y = (float(v) for v in values["macro_halo"].split())
     else:

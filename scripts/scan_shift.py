@@ -36,7 +36,7 @@ def ports(netlist, module):
 
 
 def cell_models(work, libraries):
-    """Behavioural models of the kit's cells from its Liberty; clock gates get a latch model of their own."""
+    """Behavioural models of the kit's cells from its Liberty, with a latch model of our own for the clock gates."""
     models = work / "cells.v"
     script = "; ".join(f"read_liberty -overwrite -ignore_miss_func {lib}" for lib in libraries)
     subprocess.run(["yosys", "-q", "-p", f"{script}; write_verilog -noattr {models}"], check=True)

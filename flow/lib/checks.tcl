@@ -42,7 +42,7 @@ proc check_macros {} {
   }
 }
 
-# Every supply pin on its net, and each net a connected grid; before placement only the grid and macros count
+# Every supply pin on its net and each net a connected grid. Before placement only the grid and macros count.
 proc check_supplies {floorplanning} {
   foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {

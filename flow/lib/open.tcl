@@ -48,12 +48,13 @@ if {[llength $hold_delay_cells]} {
 # matters only at the shift period, where it has nanoseconds to spare, so the flow leaves it out.
 proc read_constraints {} {
   global block flow_mode flow_free_ports
+  set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "flow/$block/$flow_mode.sdc"}]
   sta::redirect_string_begin
-  read_sdc flow/$block/$flow_mode.sdc
+  read_sdc $sdc
   set messages [sta::redirect_string_end]
   puts -nonewline $messages
   if {[string match "*not found*" $messages]} {
-    error "a constraint in flow/$block/$flow_mode.sdc matches nothing"
+    error "a constraint in $sdc matches nothing"
   }
   foreach port $flow_free_ports {
     unset_case_analysis [get_ports $port]

@@ -99,7 +99,7 @@ proc clock_root {iterm} {
 
 # STITCH BY LOCATION
 # Each chain entry is {clock port, number of chains, index of the first chain}. The flops of a
-# clock are split by height into equal chains; each chain runs in strips across its band,
+# clock are split by height into equal chains. Each chain runs in strips across its band,
 # alternately west and east, so that it starts and ends on the east side near its ports.
 proc scan_stitch {chains max_flops strip_height not_last} {
   set block [ord::get_db_block]

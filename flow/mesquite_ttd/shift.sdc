@@ -58,11 +58,11 @@ set_max_delay 888 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CLOCK CROSSINGS
-# The request, acknowledge and reset levels cross through two-flop synchronizers, and the request and
-# response words stay still while their level crosses, so every path between the clocks is bounded
-# to one core period of wire and logic
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# The request, acknowledge and reset levels cross through two-flop synchronizers. The request and
+# response words stay still while their level crosses, and are read two synchronizer stages later,
+# so every path between the clocks is bounded to two core periods of wire and logic.
+set_max_delay 1777 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 1777 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # The first stages of the synchronizers have no hold requirement on the other clock
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_spine/u_ring_cdc/u_ack_sync/meta*/D u_spine/u_ring_cdc/u_flag_sync/meta*/D}]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_spine/u_ring_cdc/u_request_sync/meta*/D u_spine/u_ring_cdc/u_ring_live_sync/meta*/D u_spine/u_ring_cdc/u_flag_ack_sync/meta*/D}]
