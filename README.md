@@ -9,15 +9,43 @@ pointing updates that arrive every 1,024 samples. The design is eight mirrored
 hardened partitions (`ttd_part`, four channels and five SRAMs each) around a
 flat spine, with the top level `mesquite_ttd`.
 
-![Placed top level](runs/layout_top.png)
+![Placed top level: eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
 
 ## Status
 
-STATUS_TEXT
+Not signed off. Both levels are placed at the full clock, with a clock tree
+and global routing; neither is detailed-routed yet, so no level has run the
+whole `signoff` command. What passes today, in CI at every landing: the
+model's tests, the cases regenerated equal, `signoff run --only
+lock,design,bench,mutants` at both levels, the partition's flow through global
+placement with the floorplan and scan check, `signoff run --early` at both
+levels and the four-state check. The partition's coverage passes; the top's is
+not run yet.
+
+Open: detailed routing, GDS and the partition's final views; every sign-off
+check after placement (timing with extracted parasitics, power, IR drop, DRC,
+LVS, equivalence, crossings, gate-level simulation); flat timing across both
+levels; the scan shift simulation; the top's two crossing paths and its hold
+misses (runs/r04_top_global_route.rst). The partition is 2.6 times the planned
+cell count (below).
+
+Figures below come from commit 78b6c79 and the runs named in runs/index.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-TARGET_ROWS
+| Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +0.1 ps, top -23.8 ps after global route (flow timer) | r03, r04 |
+| Hold at SS | WNS >= 0 | partition +8.0 ps, top -44.3 ps after global route | r03, r04 |
+| Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` |
+| Latency at zero delay | at most 28 cycles | 23 cycles on every lane | bench `test=impulse`, `test=workload` |
+| Latency spread over 32 lanes | 0 | 0 | same |
+| Mutants caught | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 18/20 | `signoff --only mutants` |
+| Coverage, partition | 90% lines and branches | pass | `signoff --only coverage` |
+| Partition size | about 27,000 cells (limit 81,000 synthesized) | 70,598 synthesized, 75,046 placed | first synthesis, r03 |
+| Partition utilization | 53% in the final layout | 51.8% at placement | r02 |
+| SLVT share | at most 28% | partition 25.5%, top 12.4% | r03, r04 |
+| Scan chains | at most 1,500 flops, no chain across an instance | 6 chains of 1,055 to 1,056 flops per partition | r02 |
+| Static IR drop | 0.4% partition, 2.1% top | not run | |
+| DRC, LVS | clean | not run | |
 
 ## Layout of the repository
 
