@@ -560,24 +560,35 @@ row 0 southmost, with the west partition of each pair in orientation R0 and
 the east one in MY, so that both present their port edge to the spine between
 them.
 
-.. list-table:: First outline
+.. list-table:: Outline
    :header-rows: 1
 
    * - Item
-     - Size
+     - Planned
+     - Built
      - Derivation
-   * - Partition
+   * - Partition core
      - 70 um x 172 um
-     - five macros on the outer edge need 4 x 28.0 + 42.0 = 154 um, plus halos
+     - 126.4 um x 172.3 um
+     - five macros on the outer edge need 4 x 28.0 + 42.0 = 154 um plus
+       halos; the width follows the synthesized cells (below) at 53% final
+       utilization
    * - Column
      - 4 x 172 + 3 x 12 = 724 um
+     - 4 x 174.4 + 3 x 2.2 um
      - channels between partitions of a column at most 12 um
    * - Spine
      - 40 um
+     - 40.5 um
      - samples, partial sums, broadcast and configuration bus (see the bus plan)
+   * - South band
+     - about 26 um
+     - 49.7 um
+     - interface registers, S0, final adders, ring node
    * - Die
      - about 180 um x 750 um
-     - two partitions, the spine, and a south band of about 26 um
+     - 299.8 um x 756.3 um
+     - two partitions, the spine, the band and a 1.08 um margin
 
 Partition
 ~~~~~~~~~
@@ -632,8 +643,31 @@ Size
 ----
 
 The sizing parameter is ``FARROW_TAPS``, the length of each branch filter, 4
-to 6. Each tap count is checked against the 28-cycle latency above before it is
-chosen. Cell counts of the first synthesis are recorded in runs/.
+to 6. Every tap count meets the 28-cycle latency (``L`` = 23, 23 and 24).
+
+.. list-table:: First synthesis of ``ttd_part`` (SS libraries, speed mapping)
+   :header-rows: 1
+
+   * - Taps
+     - Cells
+     - Flops
+     - Area with macros
+   * - 4
+     - 70,598
+     - 6,333
+     - 10,474 um2
+   * - 6
+     - 75,797
+     - 6,446
+     - 11,093 um2
+
+The planned 27,000 cells cannot be reached at any tap count. Each channel has
+six Horner multiply-adds and four rotator multiplies of about 8 x 18 bits, and
+at four taps the interpolator alone takes 7,634 cells and the rotator 4,763
+per channel. ``FARROW_TAPS`` is therefore 4, the count nearest the estimate,
+and the partition is sized from the synthesized cells. Both counts are below the
+size limit of 1.5 x 54,000 synthesized cells. The spine synthesizes to 6,698
+cells against its estimate of 11,000.
 
 Power
 -----
