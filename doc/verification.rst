@@ -130,7 +130,7 @@ Own checks
 Not run yet
 -----------
 
-Gate-level simulation, equivalence, crossings and coverage at the top are not
-run yet; the partition's coverage passes. The scan shift simulation through
+Coverage passes at both levels (``signoff run --only coverage``). Gate-level
+simulation, equivalence and crossings are not run yet. The scan shift simulation through
 every chain and flat timing across both levels have scripts
 (scripts/scan_shift.py, scripts/flat_timing.tcl) but no recorded run.

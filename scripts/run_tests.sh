@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-bench_checks=${BENCH_CHECKS:-lock,design,bench,mutants}
+bench_checks=${BENCH_CHECKS:-lock,design,bench,coverage,mutants}
 
 # STEPS
 model_tests() {

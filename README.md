@@ -17,10 +17,9 @@ Not signed off. Both levels are placed at the full clock, with a clock tree
 and global routing; neither is detailed-routed yet, so no level has run the
 whole `signoff` command. What passes today, in CI at every landing: the
 model's tests, the cases regenerated equal, `signoff run --only
-lock,design,bench,mutants` at both levels, the partition's flow through global
+lock,design,bench,coverage,mutants` at both levels, the partition's flow through global
 placement with the floorplan and scan check, `signoff run --early` at both
-levels and the four-state check. The partition's coverage passes; the top's is
-not run yet.
+levels and the four-state check.
 
 Open: detailed routing, GDS and the partition's final views; every sign-off
 check after placement (timing with extracted parasitics, power, IR drop, DRC,
@@ -39,7 +38,7 @@ Figures below come from commit 78b6c79 and the runs named in runs/index.rst.
 | Latency at zero delay | at most 28 cycles | 23 cycles on every lane | bench `test=impulse`, `test=workload` |
 | Latency spread over 32 lanes | 0 | 0 | same |
 | Mutants caught | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 18/20 | `signoff --only mutants` |
-| Coverage, partition | 90% lines and branches | pass | `signoff --only coverage` |
+| Coverage | 90% lines and branches | pass at both levels | `signoff --only coverage` |
 | Partition size | about 27,000 cells (limit 81,000 synthesized) | 70,598 synthesized, 75,046 placed | first synthesis, r03 |
 | Partition utilization | 53% in the final layout | 51.8% at placement | r02 |
 | SLVT share | at most 28% | partition 25.5%, top 12.4% | r03, r04 |
@@ -72,7 +71,7 @@ project's sign-off: only its SIGNOFF PASS signs a level off.
 
 | Command | What it does |
 |---|---|
-| `scripts/run_tests.sh` | the CI suite: model tests, cases up to date, benches and mutants of both levels, partition flow through global placement, floorplan check, early sign-off, four-state check |
+| `scripts/run_tests.sh` | the CI suite: model tests, cases up to date, benches, coverage and mutants of both levels, partition flow through global placement, floorplan check, early sign-off, four-state check |
 | `make ttd_part-place`, `make mesquite_ttd-place` | a level up to placement, each stage from the saved database of the one before |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` and the project's checks |
 | `python3 -m model.gen_cases` | writes tests/cases/ again |
