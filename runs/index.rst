@@ -110,6 +110,8 @@ was not reached or not measured.
      - 14,759
      - 2,357
 
+r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
+
 The top's cell counts are the spine's own cells; the partitions are counted in
 their own rows. runs/layout_top.png is drawn by scripts/placement_picture.py
 from the placed top of r04 and the partition of r03.

@@ -24,7 +24,8 @@ levels and the four-state check.
 Open: detailed routing, GDS and the partition's final views; every sign-off
 check after placement (timing with extracted parasitics, power, IR drop, DRC,
 LVS, equivalence, crossings, gate-level simulation); flat timing across both
-levels; the scan shift simulation; the top's two crossing paths and its hold
+levels; the scan shift simulation of the top (the partition's six chains
+shift, r05); the top's two crossing paths and its hold
 misses (runs/r04_top_global_route.rst). The partition is 2.6 times the planned
 cell count (below).
 
