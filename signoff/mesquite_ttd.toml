@@ -2,14 +2,14 @@ include = "signoff/mesquite_ttd.limits.toml"
 design = "designs/mesquite_ttd.json"
 
 [files]
-synth = "build/mesquite_ttd/1_synth.v"
-odb = "build/mesquite_ttd/6_final.odb"
-gds = "build/mesquite_ttd/6_final.gds"
+synth = "build/mesquite_ttd/synth.v"
+odb = "build/mesquite_ttd/final.odb"
+gds = "build/mesquite_ttd/final.gds"
 
 [[macro]]
 name = "ttd_part"
 lef = "build/ttd_part/views/ttd_part.lef"
-gds = "build/ttd_part/views/ttd_part.gds"
+gds = "build/ttd_part/final.gds"
 lib = { slow = "build/ttd_part/views/ttd_part_SS.lib", typical = "build/ttd_part/views/ttd_part_TT.lib", fast = "build/ttd_part/views/ttd_part_FF.lib" }
 report = "build/signoff/ttd_part/report.json"
 

@@ -2,9 +2,9 @@ include = "signoff/ttd_part.limits.toml"
 design = "designs/ttd_part.json"
 
 [files]
-synth = "build/ttd_part/1_synth.v"
-odb = "build/ttd_part/6_final.odb"
-gds = "build/ttd_part/6_final.gds"
+synth = "build/ttd_part/synth.v"
+odb = "build/ttd_part/final.odb"
+gds = "build/ttd_part/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
