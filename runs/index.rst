@@ -76,6 +76,17 @@ was not reached or not measured.
      - -
      - 75,046
      - 9,821
+   * - r06
+     - ``ttd_part``
+     - 761a698
+     - detailed route, sign-off timing
+     - +11.8
+     - 0
+     - +2.6 (FF)
+     - 0
+     - 0 (router)
+     - 75,046
+     - 9,821
    * - r04
      - ``mesquite_ttd``
      - same
@@ -110,7 +121,8 @@ was not reached or not measured.
      - 14,759
      - 2,357
 
-r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
+r06's figures are sign-off's own, with extracted parasitics
+(runs/r06_partition_routed_signoff.rst). r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
 
 The top's cell counts are the spine's own cells; the partitions are counted in
 their own rows. runs/layout_top.png is drawn by scripts/placement_picture.py

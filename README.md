@@ -13,38 +13,43 @@ flat spine, with the top level `mesquite_ttd`.
 
 ## Status
 
-Not signed off. Both levels are placed at the full clock, with a clock tree
-and global routing; neither is detailed-routed yet, so no level has run the
-whole `signoff` command. What passes today, in CI at every landing: the
+Not signed off. The partition is detailed-routed, and sign-off's timing and
+layout checks pass on it except the clock slew on one branch and the static IR
+drop (r06). The top is placed, with a clock tree and global routing, and is
+not detailed-routed yet. What passes today, in CI at every landing: the
 model's tests, the cases regenerated equal, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the partition's flow through global
 placement with the floorplan and scan check, `signoff run --early` at both
 levels and the four-state check.
 
-Open: detailed routing, GDS and the partition's final views; every sign-off
-check after placement (timing with extracted parasitics, power, IR drop, DRC,
-LVS, equivalence, crossings, gate-level simulation); flat timing across both
+Open: the partition's IR drop (0.96% against 0.4%) and clock slew (98 ps
+against 60 ps on 18 pins), its DRC, LVS, equivalence, crossings and gate-level
+runs; detailed routing, GDS and every layout and timing check of the top; flat timing across both
 levels; the scan shift simulation of the top (the partition's six chains
 shift, r05); the top's two crossing paths and its hold
 misses (runs/r04_top_global_route.rst). The partition is 2.6 times the planned
 cell count (below).
 
-Figures below come from commit 78b6c79 and the runs named in runs/index.rst.
+Bench figures come from commit 78b6c79; layout figures from the runs named in
+runs/index.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +0.1 ps, top -23.8 ps after global route (flow timer) | r03, r04 |
-| Hold at SS | WNS >= 0 | partition +8.0 ps, top -44.3 ps after global route | r03, r04 |
+| Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +11.8 ps routed (sign-off); top -23.8 ps after global route (flow timer) | r06, r04 |
+| Hold, SS and FF | WNS >= 0 | partition +2.6 ps at FF routed (sign-off); top -44.3 ps after global route | r06, r04 |
+| Static IR drop, partition | 0.4% | 0.96% VDD, 0.90% VSS | r06 |
+| Clock slew at TT | 60 ps | partition 98 ps on 18 of 6,333 pins | r06 |
 | Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` |
 | Latency at zero delay | at most 28 cycles | 23 cycles on every lane | bench `test=impulse`, `test=workload` |
 | Latency spread over 32 lanes | 0 | 0 | same |
 | Mutants caught | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 18/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | pass at both levels | `signoff --only coverage` |
 | Partition size | about 27,000 cells (limit 81,000 synthesized) | 70,598 synthesized, 75,046 placed | first synthesis, r03 |
-| Partition utilization | 53% in the final layout | 51.8% at placement | r02 |
+| Partition utilization | 53% in the final layout | 52.99% routed | r06 |
 | SLVT share | at most 28% | partition 25.5%, top 12.4% | r03, r04 |
+| Partition power | | 77.6 mW on the workload (macros 38.8 mW) | r06 |
 | Scan chains | at most 1,500 flops, no chain across an instance | 6 chains of 1,055 to 1,056 flops per partition | r02 |
-| Static IR drop | 0.4% partition, 2.1% top | not run | |
+| Static IR drop, top | 2.1% | not run | |
 | DRC, LVS | clean | not run | |
 
 ## Layout of the repository
