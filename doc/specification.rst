@@ -548,8 +548,8 @@ port of the partition.
      - 3 fF load
    * - ``ttd_part`` all
      - ``shift``
-     - -0.01 / 2.6 ns
-     - -0.03 / 2.6 ns
+     - -0.01 / 3.0 ns
+     - -0.03 / 3.0 ns
      - as in ``func``
 
 A minimum input delay of -0.01 ns means that the partition closes hold for
@@ -607,12 +607,15 @@ The top's budgets are the specification's locked limits (samples 320 ps,
 cascade in 400 ps, pointing 480 ps, ring 3.6 ns in; beam out 400 ps, pointing
 ready 480 ps, ring 3.6 ns out). Every top port is driven by
 ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. In shift mode the scan ports and
-every other port have 2.0 ns in both directions. The partition's 2.6 ns in shift
-mode leave 0.6 ns of the 5 ns shift period for the top's scan wiring between its
+every other port have 2.0 ns in both directions. The partition's 3.0 ns in shift
+mode leave 1.0 ns of the 5 ns shift period for the top's scan wiring between its
 ports and a partition. That wiring took up to 0.45 ns in r10 but up to 1.5 ns
 in r11, where repair left the north partitions' scan inputs on unrepeated
 wires with no slope limit at the partitions' pins. The top's constraints now
-limit every pin's slope to the cells' 320 ps, the partitions' pins included. A
+limit every pin's slope to the cells' 320 ps, the partitions' pins included,
+and the repeated wiring took up to 0.71 ns to a partition's scan input and
+0.82 ns from its scan output in r15 (flat timing at SS), over the 0.6 ns that
+the earlier budget of 2.6 ns left it; 3.0 ns leaves about 0.2 ns over that. A
 budget of 2.0 ns, as first planned, left the top no time for that wiring.
 
 Floorplan

@@ -1,8 +1,8 @@
 # PARTITION BUDGETS
 # The specification's budgets of ttd_part, in ps, counted from the mean clock arrival at the partition's registers
-set input_max [dict get {func 500 shift 2600} $mode]
+set input_max [dict get {func 500 shift 3000} $mode]
 set input_min -10
-set output_max [dict get {func 500 shift 2600} $mode]
+set output_max [dict get {func 500 shift 3000} $mode]
 set output_min 30
 set setup_uncertainty 25
 set hold_uncertainty 8

@@ -60,7 +60,7 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.01, 2.6]
-output_ns = [-0.03, 2.6]
+input_ns = [-0.01, 3.0]
+output_ns = [-0.03, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3

@@ -24,12 +24,14 @@ set_load 3 [all_outputs]
 # PORT BUDGETS
 # Counted from the mean clock arrival at the partition's registers
 source /opt/signoff/sdc.tcl
-# The top gives the tester 2.0 ns at its own ports, and its scan wiring to a partition takes up to
-# 0.45 ns more (r10), so the partition's ports have 2.6 ns in shift mode
+# The top gives the tester 2.0 ns at its own ports. Its scan wiring to a partition took up to 0.45 ns more
+# in r10, and up to 0.71 ns in and 0.82 ns out in r15, once repeated for the 320 ps slope limit at the
+# partitions' pins; so the partition's ports have 3.0 ns in shift mode, 1.0 ns for that wiring. The partition's
+# own scan paths from and to its ports are one register and a short wire, with nanoseconds to spare.
 set outside [at_mean_arrival clk]
 # The minimums come from what the eight instances met at the top in r11, less a margin: inputs as
 # early as 5.6 ps after the partition's clock, outputs held up to 17.1 ps after it (specification, port budgets)
 set_input_delay {*}$outside -min -10 [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 2600 [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_output_delay {*}$outside -min -30 [all_outputs]
-set_output_delay {*}$outside -max 2600 [all_outputs]
+set_output_delay {*}$outside -max 3000 [all_outputs]
