@@ -211,17 +211,47 @@ proc view_insertion {master corner} {
 # trunk, and each gate from its own region's root, which puts its gated branch level with the rest. Its arrival
 # is its registers' mean, or for a partition the arrival at its pin plus the insertion in its view. Its lead
 # is how far after the common arrival it is meant to stand, and a gate takes its region's.
-# Row r's station is clocked 15 r ps late at the slow corner. With no lead, the hop from the band to the north
-# station closed by 1 ps at global route, while the hops back to the band kept 150 ps. With 30 ps on every row,
-# hold buffers for the short hop to row 0 went onto nets that also make the long hop to row 3. With 10 r ps and
-# the configuration bus stopping at mid-spine, the samples to row 3 kept -15 ps at global route and the sums
-# back from it 130 ps; with 15 r ps, -5 ps and 127 ps. 20 r ps did no better (-23 ps and 101 ps).
+# Each lead is the routed gap that the group should keep behind the band at the slow corner. r11 to r15 set the
+# rows 15 r ps apart on global-route estimates (with no lead, the samples to the north station closed by 1 ps at
+# global route; with 30 ps on every row, hold buffers for the short hop to row 0 went onto nets that also make the
+# long hop to row 3). Routed, r15's rows stood 41, 59, 75 and 89 ps behind its band, and row 3's hops kept
+# +15.6 ps north (samples) and -2.6 ps back (partial sums): 80 ps shares them. Row 0 takes the gap that shares
+# the hops between it and row 3 (r15: +43.5 ps south, +15.4 ps north on the pointing data at 48 ps).
+set routed_leads {band 0.0 row0 18.0 row1 38.0 row2 58.0 row3 80.0}
+
+# ROUTED CORRECTIONS
+# The global-route estimate that the groups are balanced on differs from the extracted routing: in r15 the band
+# came 30 ps earlier against the registers' mean than this stage measured it, the rows 10 to 14 ps later, the
+# gated branches 17 to 28 ps later and the partitions 15 to 37 ps later. Each group's target is moved by what r15
+# measured routed (scripts/clock_report.tcl on its final database, each corner in a session of its own) less what
+# its tree stage measured, so that the routed arrivals come where the leads put them. Names are those of r15's
+# synthesis; a group without an entry is balanced on the estimate alone.
+set routed_correction {
+  band {SS -30.3 FF -30.4} row0 {SS 12.0 FF 7.9} row1 {SS 10.2 FF 11.4} row2 {SS 13.8 FF 19.4} row3 {SS 12.3 FF 23.6}
+  u_spine/u_cfg_ctrl/_2686_ {SS 23.5 FF 16.6} u_spine/u_cfg_ctrl/_2687_ {SS 28.2 FF 21.7}
+  u_spine/u_part_bus/_2183_ {SS 24.6 FF 30.6} u_spine/u_part_bus/_2184_ {SS 18.4 FF 15.7}
+  u_spine/u_part_bus/_2185_ {SS 19.0 FF 12.0} u_spine/u_part_bus/_2186_ {SS 21.2 FF 24.1}
+  u_spine/u_pnt_ctrl/_2939_ {SS 26.2 FF 18.6} u_spine/u_pnt_ctrl/_2940_ {SS 23.3 FF 16.9}
+  u_spine/u_pnt_ctrl/_2941_ {SS 22.3 FF 16.2} u_spine/u_pnt_ctrl/_2942_ {SS 20.9 FF 14.5}
+  u_spine/u_pnt_ctrl/_2943_ {SS 18.2 FF 12.9} u_spine/u_pnt_ctrl/_2944_ {SS 23.5 FF 15.9}
+  u_spine/u_pnt_ctrl/_2945_ {SS 17.2 FF 11.9}
+  u_part0 {SS 24.1 FF 14.7} u_part1 {SS 24.4 FF 14.6} u_part2 {SS 14.8 FF 15.1} u_part3 {SS 24.5 FF 19.8}
+  u_part4 {SS 29.9 FF 29.3} u_part5 {SS 31.9 FF 29.9} u_part6 {SS 37.2 FF 37.0} u_part7 {SS 36.9 FF 36.8}
+}
+proc correction {name corner} {
+  global routed_correction
+  if {![dict exists $routed_correction $name]} {
+    puts "clock: no routed correction for $name"
+    return 0.0
+  }
+  return [dict get $routed_correction $name $corner]
+}
+
 set groups {}
 set source_lead {}
 dict for {region members} $regions {
   set input [[$block_db findInst clkbuf_$region] findITerm A]
-  set row [expr {$region eq "band" ? 0 : [string range $region 3 end]}]
-  set lead [dict create SS [expr {15.0 * $row}] FF [expr {9.0 * $row}]]
+  set lead [dict create SS [dict get $routed_leads $region] FF [expr {0.6 * [dict get $routed_leads $region]}]]
   dict set source_lead $root_net($region) $lead
   dict set groups $region [list $input [$input getNet] [list source_arrival $root_net($region)] {SS 0.0 FF 0.0} $lead]
 }
@@ -377,10 +407,10 @@ foreach corner {SS FF} {
 foreach name $partition_names {
   dict set groups $name [lreplace [dict get $groups $name] 4 4 $partition_lead]
 }
-set common [tcl::mathfunc::max {*}[lmap {name times} $arrivals {expr {[dict get $times SS] - [dict get [lindex [dict get $groups $name] 4] SS]}}]]
+set common [tcl::mathfunc::max {*}[lmap {name times} $arrivals {expr {[dict get $times SS] + [correction $name SS] - [dict get [lindex [dict get $groups $name] 4] SS]}}]]
 set wanted {}
 dict for {name group} $groups {
-  dict set wanted $name SS [expr {$common + [dict get [lindex $group 4] SS]}]
+  dict set wanted $name SS [expr {$common + [dict get [lindex $group 4] SS] - [correction $name SS]}]
 }
 set step {SS 30.0 FF 18.0}
 set stages [dict map {name times} $arrivals {expr {0}}]
@@ -472,7 +502,7 @@ balance $gate_names SS
 trim $gate_names SS
 foreach name $partition_names {
   foreach corner {SS FF} {
-    dict set wanted $name $corner [dict get $means all $corner]
+    dict set wanted $name $corner [expr {[dict get $means all $corner] - [correction $name $corner]}]
   }
 }
 balance $partition_names {SS FF}
@@ -489,15 +519,17 @@ foreach name $partition_names {
   set insertion [lindex [dict get $groups $name] 3]
   set line [format "clock: %-32s %6d" $name [dict get $stages $name]]
   foreach corner {SS FF} {
-    append line [format " %9.1f %9.1f" [expr {[dict get $means all $corner] - [dict get $insertion $corner]}] \
+    append line [format " %9.1f %9.1f" [expr {[dict get $means all $corner] - [dict get $insertion $corner] - [correction $name $corner]}] \
       [expr {[dict get $arrivals $name $corner] - [dict get $insertion $corner]}]]
   }
   puts $line
 }
-puts [format "clock: %-32s %6s %9s %9s %9s" "register group" delays lead "SS offset" "FF offset"]
+# The offsets as estimated here, and as expected once routed (with the routed correction)
+puts [format "clock: %-32s %6s %9s %9s %9s %9s" "register group" delays lead "SS offset" "FF offset" "SS routed"]
 dict for {name times} $arrivals {
   if {$name ni $partition_names} {
-    puts [format "clock: %-32s %6d %9.1f %+9.1f %+9.1f" $name [dict get $stages $name] [dict get [lindex [dict get $groups $name] 4] SS] \
-      [expr {[dict get $times SS] - [dict get $means all SS]}] [expr {[dict get $times FF] - [dict get $means all FF]}]]
+    puts [format "clock: %-32s %6d %9.1f %+9.1f %+9.1f %+9.1f" $name [dict get $stages $name] [dict get [lindex [dict get $groups $name] 4] SS] \
+      [expr {[dict get $times SS] - [dict get $means all SS]}] [expr {[dict get $times FF] - [dict get $means all FF]}] \
+      [expr {[dict get $times SS] - [dict get $means all SS] + [correction $name SS]}]]
   }
 }

@@ -16,11 +16,26 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_
 set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == ttd_part" *] -filter "name == clk"]
 set_clock_uncertainty -hold $partition_hold_uncertainty $partition_clock_pins
 
+# CONSTRAINTS ON THE ESTIMATE
+# The port budgets count from the register whose clock arrival is nearest the mean when the SDC is read. Read
+# before any parasitics, the flow chose one that the wires then moved: on r15's routed top the flow read +3.6 ps
+# of hold at FF where the same database with the SDC read after its extraction gave sign-off's -6.7 ps, on 30
+# pointing inputs. So the SDC is read again after each estimate that a repair works from, and the estimate
+# made again so that the outputs' load counts.
+proc refresh_constraints {} {
+  global partition_clock_pins partition_hold_uncertainty
+  estimate_parasitics -global_routing
+  read_constraints
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -hold $partition_hold_uncertainty $partition_clock_pins
+  estimate_parasitics -global_routing
+}
+
 # REPAIR
 # The long spine hops lost about 30 ps from global to detailed route (r10), so they are repaired with
 # that margin. Hold buffers may not eat into it: a hold buffer on a register's output that also fed a
 # hop cost 165 ps there.
-estimate_parasitics -global_routing
+refresh_constraints
 global_route -start_incremental
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin
 repair_timing -setup -setup_margin $grt_setup_margin
@@ -30,7 +45,7 @@ repair_timing -setup -setup_margin $grt_setup_margin
 # and left 219.
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+refresh_constraints
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -max_buffer_percent $hold_max_buffer_percent
 estimate_parasitics -global_routing
