@@ -67,9 +67,11 @@ foreach y $stage_y {
   lappend trunk $y $net
 }
 
-# The trunk's wires take twice the width and spacing. In r11 its single-width wires on M4 and M5 took
-# 438 ps to the north row at SS (global route); at double width, 369 ps.
-create_ndr -name clock_trunk -width {M2:M7 *2} -spacing {M2:M7 *2}
+# The trunk's wires take three times the width and twice the spacing. In r11 its single-width wires on M4 and
+# M5 took 438 ps to the north row at SS (global route); at double width, 369 ps. The kit's deck forbids a width
+# that is an even multiple of the layer's minimum (M4.W.3, M5.W.3), which r15's double-width trunk broke at the
+# clock pin and at its stages on the spine axis; three times the width is an odd multiple.
+create_ndr -name clock_trunk -width {M2:M7 *3} -spacing {M2:M7 *2}
 foreach {y net} $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
