@@ -1,12 +1,11 @@
 # The top's ECO on its routed database. Each step runs in a session of its own (ECO_STEP):
-#   check    (route.odb): extract; if nothing misses, route.odb stands as eco.odb
-#   local    (route.odb): setup, hold, slew and load repaired, only the changed nets routed again; kept
-#            (eco_round1.odb) only if the router ends without a violation
-#   full     (route.odb): the same repairs with every signal wire routed again, where local is not kept
-#   slew     (eco_round1.odb): slew, load and hold misses that the new wires left, only the changed nets
-#            routed again; kept (eco_round2.odb) only if the router ends without a violation
+#   check (route.odb): extract; if nothing misses, route.odb stands as eco.odb
+#   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
+# r16 tried a first round that routed again only the nets of the changed cells: the detailed router took on
+# the whole block all the same, and had 588,468 violations at 80% of its first pass after 32 minutes, where
+# a full route has about 2,000. It was stopped, and the full round stands alone.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
-set input [expr {$step eq "slew" ? "eco_round1" : "route"}]
+set input route
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 
@@ -75,62 +74,17 @@ proc legalize_changed {before} {
 # The repairs, on the wires as routed. The partitions' clock pins keep the hold uncertainty that the
 # global-route stage gives them (their input budget). In r15 a repeater input came out at 347 ps before the
 # ECO and 444 ps after its new wires, so slew and load are repaired with 30% to spare.
-proc repair {timing} {
+proc repair {} {
   global partition_clock_pins partition_hold_uncertainty hold_margin
   remove_fillers
   set before [snapshot]
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
-  if {$timing} {
-    repair_timing -setup -setup_margin 0
-  }
+  repair_timing -setup -setup_margin 0
   set_clock_uncertainty -hold $partition_hold_uncertainty $partition_clock_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
   unset_clock_uncertainty -hold $partition_clock_pins
   return [legalize_changed $before]
-}
-
-# Only the nets of changed cells lose their wires; the router must then end without a violation
-proc route_changed {changed report} {
-  set nets {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $nets] nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  set file [open $report]
-  set text [read $file]
-  close $file
-  # The router writes nothing when it ends clean; any text counts as a violation
-  set violations [regexp -all -nocase {violation} $text]
-  if {$violations == 0 && [string trim $text] ne ""} {
-    set violations 1
-  }
-  puts "eco: $violations routing violations"
-  if {$violations > 0} {
-    error "eco: the router left $violations violations"
-  }
-  # Every signal net with a driver and a load must have wires
-  set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      incr unrouted
-    }
-  }
-  if {$unrouted > 0} {
-    error "eco: $unrouted nets left without wires"
-  }
 }
 
 # Filled and written, then extracted as routed; the misses go to a file beside the database
@@ -169,32 +123,18 @@ switch $step {
     if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
       write_db $out/eco.odb
     } else {
-      if {![run_step local eco_round1] && ![run_step full eco_round1]} {
-        error "eco: neither the local nor the full repair round ended clean"
+      if {![run_step full eco_round1]} {
+        error "eco: the repair round did not end"
       }
-      # A second round where slew, load or hold still miss on the first round's wires
-      set file [open $out/eco_round1.misses]
-      lassign [read $file] setup hold electrical
-      close $file
-      if {($electrical > 0 || $hold < 0) && [run_step slew eco_round2]} {
-        file copy -force $out/eco_round2.odb $out/eco.odb
-      } else {
-        file copy -force $out/eco_round1.odb $out/eco.odb
-      }
+      file copy -force $out/eco_round1.odb $out/eco.odb
     }
-  }
-  local {
-    extract_routed eco_route
-    set changed [repair 1]
-    route_changed $changed $out/reports/eco_local_drc.rpt
-    finish eco_round1
   }
   full {
     # The global router's new guides can differ from those that untouched wires followed, and the detailed
-    # router then broke such nets (checkConnectivity on dozens of them, r10). Here every signal wire goes, and
-    # the whole block is routed again along the new guides.
+    # router then broke such nets and crashed (checkConnectivity on dozens of them, r08's partition ECO).
+    # Here every signal wire goes, and the whole block is routed again along the new guides.
     extract_routed eco_route
-    repair 1
+    repair
     global_route -end_incremental
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -206,12 +146,6 @@ switch $step {
     puts "eco: $count nets routed again"
     detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     finish eco_round1
-  }
-  slew {
-    extract_routed eco_round2_before
-    set changed [repair 0]
-    route_changed $changed $out/reports/eco_slew_drc.rpt
-    finish eco_round2
   }
   default {
     error "eco: unknown step $step"
