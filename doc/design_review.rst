@@ -232,3 +232,49 @@ the specification alone.
      - The station lies in row 1's clock region and takes row 1's clock and
        lead.
      - Top slack and hold of r15
+
+Faults found by the runs of r15 to r17
+--------------------------------------
+
+These were found by reading sign-off's reports and the routed databases, not
+by a review of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The clock trunk's wires, at twice the minimum width, break the kit's
+       rule against widths that are even multiples of the minimum (M4.W.3,
+       M5.W.3): 30 and 2 shapes on the spine axis in r15.
+     - blocks sign-off
+     - The trunk's NDR takes three times the width (commit a2e426d).
+     - Sign-off's DRC on r17, not run yet
+   * - F2
+     - The flow read its SDC before any parasitics, so the port budgets'
+       reference register was chosen on other wires, and the flow read hold
+       on the pointing inputs 10 ps better than sign-off (+3.6 against
+       -6.7 ps at FF on r15).
+     - blocks sign-off
+     - The global-route stage and the ECO read the SDC again after each
+       estimate or extraction (commit f6e74c8).
+     - The ECO's log of r16 and r17 against sign-off, not compared yet
+   * - F3
+     - The clock groups were balanced on global-route estimates that miss
+       the routed arrivals by up to 34 ps, and differently from run to run
+       (r15, r16), on hops that keep a few picoseconds.
+     - blocks sign-off
+     - Open. r16's targets from r15's routed arrivals brought the band and
+       row 1 within 3 ps but rows 2 and 3 17 and 34 ps off.
+     - runs/r16_routed_clock_targets.rst
+   * - F4
+     - A top's sign-off run reads the partition's report.json, which the
+       partition's own run deletes when it starts.
+     - minor
+     - The two runs go one after the other.
+     - r15's record (power, ir and levels could not run)

@@ -404,7 +404,7 @@ Every partition input may change as early as 10 ps before the mean clock
 arrival at the partition's registers, and every output holds for 30 ps after
 it (minimum input delay -0.01 ns, minimum output delay -0.03 ns, in both
 modes). Inputs arrive at the latest 0.50 ns after that arrival in functional
-mode and 2.6 ns in shift mode, and every output is valid by the same times.
+mode and 3.0 ns in shift mode, and every output is valid by the same times.
 The minimums were derived from what the eight instances received in the routed
 top of r11, with a margin (the specification's port budget section). The
 partition closes hold against them with 8 ps to spare on every path. What the
@@ -433,7 +433,7 @@ scripts/port_budgets.tcl in flat timing:
      - 11.1
      - -0.6
    * - latest data input
-     - 500 (``func``), 2,600 (``shift``)
+     - 500 (``func``), 3,000 (``shift``)
      - 225.3
      - 110.2
      - 225.3
@@ -445,24 +445,29 @@ scripts/port_budgets.tcl in flat timing:
      - 9.7
      - 13.1
    * - latest scan input
-     - 2,600
+     - 3,000
      -
      -
      - 2,706.5
      - 2,505.8
    * - output delay that the top asks of a scan output
-     - 2,600
+     - 3,000
      -
      -
      - 2,823.3
      - 2,608.6
 
-Two budgets are missed. At FF one sample input of ``u_part1`` (``smp_in[29]``)
-arrives 12.4 ps before the partition's clock, 2.4 ps earlier than the budget.
-In shift mode the north partitions' scan inputs arrive up to 2.71 ns after the
-clock, and their scan outputs are wanted up to 2.82 ns before the next edge,
-against 2.6 ns: the top's scan wiring, now repeated, takes up to about 0.8 ns
-where the budgets give it 0.6 ns. Both stay open (signoff/pending).
+One budget is missed. At FF one sample input of ``u_part1`` (``smp_in[29]``)
+arrives 12.4 ps before the partition's clock, 2.4 ps earlier than the budget;
+it stays open (signoff/pending). In shift mode the north partitions' scan
+inputs arrive up to 2.71 ns after the clock, and their scan outputs are wanted
+up to 2.82 ns before the next edge: the top's scan wiring, repeated for the
+slope limit, takes up to about 0.8 ns. r15 was first judged against the earlier
+shift budget of 2.6 ns and missed it; the budget is now 3.0 ns (the
+specification's port budget section), the partition signs off against it,
+and flat timing of r15 in shift mode at SS and FF, run again with
+scripts/port_budgets.tcl at 3.0 ns, finds every scan port of the eight
+instances within it (at FF the data input above still fails it).
 
 A top that instantiates the partition must deliver at least these budgets to
 every instance, not only what the views ask.

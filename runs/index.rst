@@ -230,9 +230,53 @@ was not reached or not measured.
      - 0 (router)
      - 16,548
      - 2,749
+   * - r15
+     - ``mesquite_ttd``
+     - f31d4aa
+     - sign-off (record, at 6dcd275)
+     - -2.6
+     - -2.6
+     - -6.7 (FF)
+     - 0
+     - 2,640 M4.W.3, 2 M5.W.3
+     - 16,548
+     - 2,749
+   * - r16
+     - ``mesquite_ttd``
+     - f6e74c8, ee7b751
+     - global route
+     - +30.3
+     - 0
+     - -8.2
+     - 0
+     - -
+     - 16,814
+     - 2,777
+   * - r16
+     - ``mesquite_ttd``
+     - f6e74c8, ee7b751
+     - detailed route, before the ECO (ECO stopped)
+     - -34.6
+     - -
+     - -9.8
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - r17
+     - ``mesquite_ttd``
+     - 39ebb0a
+     - global route
+     - +31.9
+     - 0
+     - -7.4
+     - 0
+     - -
+     - 16,816
+     - 2,777
 
-r06's to r08's, r10's and r14's figures are sign-off's own, with extracted parasitics
-(runs/r06_partition_routed_signoff.rst, runs/r07_partition_grid_and_macro_clocks.rst, runs/r08_partition_eco_signoff.rst, runs/r10_top_routed_signoff.rst). r09 is in runs/r09_top_clock_balance.rst, r11 to r13 in runs/r11_top_grid_and_hops.rst (r12 and r13 from the flow's own extraction of the routed top, before its ECO), r14 and r15 in runs/r14_budgets_and_mid_station.rst (r15 from the flow's own extraction of the routed top, before and after its ECO; the first row's cells and area are the global-route stage's). r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
+r06's to r08's, r10's and r14's figures, and r15's sign-off row, are sign-off's own, with extracted parasitics
+(runs/r06_partition_routed_signoff.rst, runs/r07_partition_grid_and_macro_clocks.rst, runs/r08_partition_eco_signoff.rst, runs/r10_top_routed_signoff.rst). r09 is in runs/r09_top_clock_balance.rst, r11 to r13 in runs/r11_top_grid_and_hops.rst (r12 and r13 from the flow's own extraction of the routed top, before its ECO), r14 and r15 in runs/r14_budgets_and_mid_station.rst (r15 from the flow's own extraction of the routed top, before and after its ECO; the first row's cells and area are the global-route stage's); r15's sign-off row and r16 and r17 in runs/r16_routed_clock_targets.rst (r16's routed row from the ECO's extraction, read after the SDC). r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
 
 The top's cell counts are the spine's own cells; the partitions are counted in
 their own rows. runs/layout_top.png is drawn by scripts/placement_picture.py

@@ -1,0 +1,190 @@
+r15's record, r16 and r17: clock groups aimed at routed arrivals, the trunk's width
+===================================================================================
+
+r15 (runs/r14_budgets_and_mid_station.rst) left the top with setup -2.6 ps on a
+partial sum from row 3, hold misses on 30 pointing inputs, 10 slews after the
+ECO's full route and port skew of 51.4 ps. This record holds r15's whole
+sign-off run, the reading of its routed clock, and the two top runs built on
+that reading. Every figure is at SS unless it names FF.
+
+r15's whole run (record)
+------------------------
+
+``signoff run signoff/mesquite_ttd.toml --record`` on r15's layout (flow of
+f31d4aa, run at 6dcd275) took 2 h 23 min on 8 jobs:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 944 s
+   OPEN  slack        29 of 36 items passed, 1018 s
+   OPEN  clocks       14 of 16 items passed, 1108 s
+   ERROR power        0 of 1 items passed, 1200 s
+           error run: macro.report: there is no file build/signoff/ttd_part/report.json
+   FAIL  drc          3 of 5 items passed, 8594 s
+           fail rule/M5.W.3: 2 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (150.06, 1.57) ...
+           fail rule/M4.W.3: 2640 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (149.89, 491.39) ...
+   SIGNOFF FAIL mesquite_ttd (not signed off): 23 passed; failed: power, ir, drc, levels; open: slack, clocks, electrical
+
+power, ir and levels could not run because the partition's own sign-off run
+was started beside it and emptied build/signoff/ttd_part, whose report.json the
+top reads; on the same layout an earlier run had passed power and ir (IR 1.86%
+VDD, 1.89% VSS). The top's run must not share the machine with the partition's.
+runs/signoff.csv holds this run's top figures, without power.
+
+DRC found a fault of the design, not of the command. r11 had 2,622 M4.W.3
+markers, all on the partitions' vias onto their SRAMs' pins (the ``tool:``
+row). r15 has 2,640, and the deck's marker database holds 30 distinct M4.W.3
+shapes and both M5.W.3 ones on the spine axis (x = 149 to 151 um), at the
+clock pin and at the clock trunk's stages. r15's trunk has wires of twice the
+minimum width, and the rule forbids a width that is an even multiple of the
+minimum. From r17 on the trunk takes three times the width (commit a2e426d).
+
+The partition's shift budget
+----------------------------
+
+Flat timing of r15 in shift mode at SS measured the top's repeated scan wiring:
+
+.. code-block:: text
+
+   budget u_part7 scan ports (clock at 624.4 ps): inputs 2706.5 ps latest (scan_in[5]), ...
+   budget u_part6 scan ports (clock at 624.6 ps): ... outputs need 2823.3 ps (scan_out[5]), ...
+   port_budgets shift SS: 1536 ports of 8 copies, 16 unused inside, 0 untimed, against -10 / 2600 ps in, 30 / 2600 ps out, FAIL
+
+The partition's shift budget became 3.0 ns (commit 36cf33c); its layout and
+views do not read the shift SDC, so only its sign-off ran again. Its whole run
+(``--record``) and its release run both give SIGNOFF PASS (29 and 30 checks),
+with figures equal to r14's.
+
+r15's clock as routed
+---------------------
+
+The top balances its clock groups (the band, the four row stations, the gated
+branches and the partitions) on global-route estimates. Measured with
+sign-off's own clock arrival (the mean of early and late) on r15's extracted
+top, each corner in a session of its own, the groups stood elsewhere than the
+tree stage had estimated them:
+
+.. list-table:: r15, offset from the mean of all registers at SS (ps)
+   :header-rows: 1
+
+   * - Group
+     - Tree stage
+     - Routed
+   * - band (805 registers)
+     - -10.9
+     - -41.2
+   * - row 0 / 1 / 2 / 3
+     - -12.6 / +7.9 / +19.7 / +35.3
+     - -0.6 / +18.1 / +33.5 / +47.6
+   * - gated branches of the band
+     - -10.0 to -4.2
+     - +7.2 to +24.0
+   * - gated branches of the rows
+     - -8.8 to +37.4
+     - +10.2 to +62.0
+   * - partitions (clock pin against its target)
+     - -5.6 to +3.9
+     - +13.6 to +31.8
+
+The band, where all 517 port registers lie, came 30 ps earlier against the
+mean than estimated, which is r15's port skew (51.4 ps); the gated branches of
+the pointing control came 17 to 26 ps later, which is where the pointing
+inputs' hold failed at FF. Row 3 stood 89 ps behind the band, against 46 ps
+estimated, with +15.6 ps on the samples north and -2.6 ps on the sums back.
+
+A second fault was the flow's own. The port budgets count from the register
+whose clock arrival is nearest the mean when the SDC is read
+(``at_mean_arrival``), and the flow read its SDC before any parasitics. On
+r15's routed database the flow's final report read +3.6 ps of hold at FF;
+read again after the extraction, the same database gave sign-off's -6.7 ps:
+
+.. code-block:: text
+
+   reref: before 3.65 pnt 4.853229
+   reref: after -6.71 pnt -6.713630
+
+r16: targets for the routed arrivals
+------------------------------------
+
+r16 (flow of f6e74c8 and ee7b751, from the clock tree on r15's placement):
+
+- each group's target moves by what r15 measured routed less its tree stage's
+  estimate, and the rows' leads are routed gaps behind the band (18, 38, 58
+  and 80 ps; r15's 89 ps to row 3 shared out between its two hops);
+- the global-route stage and the ECO read the SDC again after each estimate
+  or extraction;
+- the ECO repairs slew with 30% to spare, routes again only the changed nets
+  where the router then ends clean, and adds a second round for slew, load
+  and hold.
+
+Its tree stage expected the band at -23.9 ps and row 3 at +61.4 ps once
+routed (85 ps apart); the global-route stage met setup with +30.3 ps and left
+hold at -8.2 ps on 14 pointing inputs (their setup margin held the buffers
+back). Routed, before the ECO:
+
+.. code-block:: text
+
+   eco: routed: setup -34.6 ps, hold -9.8 ps, 4 slew or load misses
+
+.. list-table:: r16 routed, offset from the mean of all registers at SS (ps)
+   :header-rows: 1
+
+   * - Group
+     - Expected
+     - Routed
+   * - band
+     - -23.9
+     - -24.7
+   * - row 0 / 1 / 2 / 3
+     - -5.1 / +15.1 / +27.9 / +61.4
+     - -16.3 / +18.1 / +44.7 / +95.6
+
+The band and row 1 came where they were aimed; rows 2 and 3 came 17 and 34 ps
+later. The worst path is again a partial sum from row 3
+(``row_sum_q[3][10]`` to ``band_row_q[3][10]``). Its two registers stand
+118.6 ps apart (124.3 ps for r15's worst pair), but its data path took 679.6
+ps against r15's 648.0 ps: the two BUFx16f repeaters of the long wire took
+125.9 and 144.2 ps against 104.0 and 122.9 ps. The spread between routes of
+the same hop is as large as the slack that the hop has.
+
+The ECO then tried the round that routes again only the nets of the changed
+cells (178 cells, 338 nets). The detailed router took on the whole block all
+the same:
+
+.. code-block:: text
+
+   eco: 178 cells added, resized or moved
+   eco: 338 nets routed again
+       Completing 80% with 588468 violations.
+       elapsed time = 00:31:42, memory = 18141.39 (MB).
+
+A full route's first pass has about 2,000 violations at that point. The round
+was stopped, r16 was not finished, and the ECO is again one full round
+(commit 39ebb0a). r16's trunk has the double width that breaks M4.W.3, so its
+layout could not have signed off either.
+
+r17: the trunk at three times the width
+---------------------------------------
+
+r17 (flow of 39ebb0a, from the clock tree on r15's placement) repeats r16 with
+the trunk's NDR at three times the minimum width and twice the spacing. The
+wider trunk took 21 ps off the registers' mean arrival at the tree stage
+(641.8 ps against r16's 662.8 ps); the global-route stage met setup with
++31.9 ps and left hold at -7.4 ps before the ECO.
+
+What limits the row 3 hops
+--------------------------
+
+The band and row 3 share only the clock pin and the first trunk stage, so the
+5% derates count on nearly all of both clocks: in r16 about 590 ps to the
+worst pair's band register and 710 ps to its row 3 register, some 65 ps of
+the hop (scripts/clock_report.tcl put the derates' cost at 56.4 ps on r15's
+worst path). With about 680 ps of data path, the
+partial sums from row 3 and the samples to it keep a few picoseconds between
+them, which one route's spread takes away. Two remedies remain, neither built
+yet: a clock that reaches the band and the north rows over a longer common
+path (a trunk up the spine that comes back down, so that the derates count
+only below the point where the two part), or a station for the partial sums
+at mid-spine, which the specification allows once a report shows one of
+their hops failing (r15 and r16 show the row 3 hop failing) and which adds
+one cycle to every lane.

@@ -15,52 +15,61 @@ flat spine, with the top level `mesquite_ttd`.
 
 Not signed off. The partition `ttd_part` is signed off: its whole run of
 `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS on the routed
-layout of r14, rebuilt from an empty build folder at commit 58177a3 with
-views equal to the committed ones, against port budgets derived from what the
-eight instances receive at the top. DRC, LVS, equivalence, crossings,
-gate-level runs and IR drop are included (runs/r14_budgets_and_mid_station.rst,
-runs/signoff.csv, whose figures the rebuild repeated exactly). Its release run
-(`signoff run signoff/ttd_part.toml --release`) on the same layout also gives
-SIGNOFF PASS (30 checks passed).
+layout of r14 (rebuilt from an empty build folder at commit 58177a3, views
+equal to the committed ones), run again at commit 36cf33c with the shift-mode
+port budget of 3.0 ns, with the same figures; its release run (`signoff run
+signoff/ttd_part.toml --release`) gives SIGNOFF PASS too (30 checks passed).
+DRC, LVS, equivalence, crossings, gate-level runs and IR drop are included
+(runs/r14_budgets_and_mid_station.rst, runs/r16_routed_clock_targets.rst,
+runs/signoff.csv).
 
-The top `mesquite_ttd` is rebuilt as r15 on r14's views (flow of commit
-f31d4aa): the configuration bus stops at a mid-spine station, the clock trunk
-runs on wires of twice the width and spacing, and every pin, the partitions'
-included, has a 320 ps slope limit. Its whole run of `signoff run
-signoff/mesquite_ttd.toml --record` on r15 fails: of the checks that had
-finished when this was written, all passed but slack, electrical and clocks,
-and its DRC was still running.
-The configuration hops that missed by 7.1 ps in r11 now have 725 ps to
-spare, and the derates cost the worst hop 56.4 ps where they cost 61.8 ps.
-These items are open (signoff/pending, runs/r14_budgets_and_mid_station.rst):
+The top `mesquite_ttd` is not signed off. Its best layout is r15 (flow of
+f31d4aa on r14's views), whose whole run of `signoff run
+signoff/mesquite_ttd.toml --record` gives SIGNOFF FAIL (23 checks passed;
+runs/signoff.csv holds its figures). These items are open (signoff/pending,
+runs/r16_routed_clock_targets.rst):
 
-- slack: setup -2.6 ps at SS on a partial sum from row 3 back to the band,
-  whose station stands 80 ps behind the band on the routed top where the tree
-  stage measured 46 ps; hold -4.2 ps at SS on one scan input and -6.7 ps at
-  FF on 30 pointing inputs;
+- slack: setup -2.6 ps at SS on a partial sum from row 3 back to the band;
+  hold -4.2 ps at SS on one scan input and -6.7 ps at FF on 30 pointing
+  inputs;
 - electrical: 10 repeater inputs on the samples hop north over the 320 ps
   slew limit at SS (worst 444 ps), left by the ECO's full route;
 - clocks: port skew 51.4 ps at SS against 44.4 ps;
+- drc: M4.W.3 and M5.W.3 on r15's clock trunk, whose wires have twice the
+  minimum width, an even multiple that the kit's deck forbids (the deck's
+  marker database holds 30 distinct M4.W.3 shapes and 2 M5.W.3 shapes on the
+  spine axis). This is the design's fault; the flow gives the
+  trunk three times the width from r17 on;
 - drc: M4.W.3 on the M4 of the partitions' vias onto their SRAMs' supply
-  pins. This item is the command's (a `tool:` row): the top's DRC draws the
-  SRAMs inside the partition's GDS as nothing, while the partition's own run
-  draws them as their LEF pins, and every such via lies within a pin. Tried
-  again on r15's final top, whose DRC had judged 201 of its 456 windows at
-  this commit and marked M4.W.3 46 times in them. The project's
-  scripts/check_macro_vias.py stands in and passes on r14 (1,104 vias within
-  the pins); it is seen to fail on a via moved 48 nm off its pin
-  (`make own-checks-fault`);
+  pins (2,622 markers in r11; 2,640 in r15 with the trunk's). This item is the command's (a `tool:` row): the top's
+  DRC draws the SRAMs inside the partition's GDS as nothing, while the
+  partition's own run draws them as their LEF pins, and every such via lies
+  within a pin. The project's scripts/check_macro_vias.py stands in and
+  passes on r14 (1,104 vias within the pins); it is seen to fail on a via
+  moved 48 nm off its pin (`make own-checks-fault`);
+- power, ir and levels did not run in r15's record: the partition's own
+  sign-off run, started beside it, emptied the folder whose report the top
+  reads (an earlier run on the same layout passed power and ir);
 - flat timing of both routed levels repeats the slack items, and
-  scripts/port_budgets.tcl misses two budgets: one sample input of `u_part1`
-  arrives 12.4 ps before the partition's clock at FF against 10 ps, and in
-  shift mode the north partitions' scan ports get up to 2.82 ns against
-  2.6 ns, since the top's repeated scan wiring takes about 0.8 ns.
+  scripts/port_budgets.tcl finds one sample input of `u_part1` 12.4 ps before
+  the partition's clock at FF against 10 ps. The partition's scan ports meet
+  the shift budget of 3.0 ns in all eight instances (r15, run again with it).
 
-Next: move about 9 ps of row 3's clock lag back toward the band, judged on
-routed arrivals (the sums back and the samples north then keep about 6 ps
-each), repair the ECO's slew misses in a scripted round on the routed
-database, and give the top's scan wiring its measured 0.8 ns in the shift
-budgets.
+Two attempts on the row 3 hops have not closed them. r15 balanced the
+clock groups on global-route estimates; r16 (flow of f6e74c8 and ee7b751)
+aimed each group at its routed arrival, from r15's measured difference, and
+read the SDC again after each estimate, which brought the band and row 1
+where they were aimed and cured the flow's own hold reading, but rows 2 and
+3 came 17 and 34 ps later than aimed and the routed hop's repeaters 32 ps
+slower than r15's, so the routed top missed setup by 34.6 ps before its ECO;
+its ECO's local route was stopped and r16 was not finished. r17 (flow of
+39ebb0a) repeats r16's clock targets with the trunk at three times the
+width, and was in detailed routing at this commit. What limits the hops: the band and row 3 share only the first trunk
+stage, so the 5% derates cost about 60 ps of a hop of about 680 ps, and two
+routes of the same hop differ by as much as its slack. Next: a clock whose
+band and north rows part higher on the spine, or a station for the partial
+sums at mid-spine, which the specification allows once a hop fails and which
+adds one cycle to every lane.
 
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
 `make own-checks-fault`): the floorplan, scan, SLVT and utilization checks
@@ -77,19 +86,18 @@ The RTL is frozen at fa588d3, with one change since, the configuration bus's
 mid-spine station (doc/specification.rst, RTL freeze).
 
 Figures of `ttd_part` are sign-off's on r14 (runs/signoff.csv, recorded at
-commit 58177a3); figures of `mesquite_ttd` are sign-off's on r15
-(the sign-off run of r15 at commit 58177a3, on the layout built from f31d4aa's
-flow) where the table names r15; runs/signoff.csv still holds r11's figures of
-the top until that run's record is written.
+commit 58177a3 and again at 36cf33c with equal figures); figures of
+`mesquite_ttd` are sign-off's on r15 (runs/signoff.csv, recorded at commit
+6dcd275 on the layout built from f31d4aa's flow) where the table names r15.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +21.0 ps; top -2.6 ps on 1 endpoint | r14, r15 (sign-off) |
 | Hold, SS and FF | WNS >= 0 | partition +7.1 ps; top -4.2 ps at SS on 1 endpoint, -6.7 ps at FF on 30 | r14, r15 (sign-off) |
 | Flat timing, both levels | WNS >= 0 | setup -2.6 ps at SS; hold -4.2 ps at SS, -6.7 ps at FF, in both modes | r15, scripts/flat_timing.tcl |
-| Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 2.6 ns (shift) | earliest input -12.4 ps at FF (one pin); scan ports up to 2.82 ns in shift; the rest met | r15, scripts/port_budgets.tcl |
+| Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | earliest input -12.4 ps at FF (one pin); scan ports up to 2.82 ns in shift; the rest met | r15, scripts/port_budgets.tcl |
 | Static IR drop, partition | 0.4% | 0.17% VDD, 0.40% VSS | r14 |
-| Static IR drop, top | 2.1% | 1.86% VDD, 1.89% VSS | r15 |
+| Static IR drop, top | 2.1% | 1.86% VDD, 1.89% VSS | r15 (an earlier run on the same layout; not run in the record) |
 | Static IR drop, both levels | 2.5% | not read yet on r15 (r11: 1.86% VDD, 2.30% VSS) | r15, scripts/ir_split.py |
 | Clock slew at TT | 60 ps | partition 32.4 ps | r14 |
 | Data slew | 320 ps | partition passes; top 444 ps on 10 pins | r14, r15 |
@@ -105,7 +113,7 @@ the top until that run's record is written.
 | Partition power | | 78.4 mW on the workload | r14 |
 | Scan chains | at most 1,500 flops, no chain across an instance | 48 partition chains of 1,055 to 1,056 flops; spine chains of 819 to 820 and 138 | r14, r15 |
 | Channels between partitions | at most 12 um | 2.2 um | r15, scripts/check_floorplan.py |
-| DRC, LVS | clean | LVS clean at both levels; DRC: partition's sample clean, top not finished on r15 (r11: 2,622 M4.W.3 markers in the partitions) | r14, r15 |
+| DRC, LVS | clean | LVS clean at both levels; DRC: partition's sample clean; top: M4.W.3 2,640 and M5.W.3 2 markers, those on the spine axis on the clock trunk (r11, before the trunk: 2,622 M4.W.3 on the partitions' SRAM vias) | r14, r15 |
 | Top power | | 642 mW on the workload | r11 |
 
 ## Layout of the repository
