@@ -58,9 +58,9 @@ runs/r16_routed_clock_targets.rst):
 Two attempts on the row 3 hops have not closed them. r15 balanced the
 clock groups on global-route estimates; r16 (flow of f6e74c8 and ee7b751)
 aimed each group at its routed arrival, from r15's measured difference, and
-read the SDC again after each estimate, which brought the band and row 1
-where they were aimed and cured the flow's own hold reading, but rows 2 and
-3 came 17 and 34 ps later than aimed and the routed hop's repeaters 32 ps
+read the SDC again after each estimate (on r15's database that gives
+sign-off's hold reading, where the flow's had been 10 ps better). The band
+and row 1 came where they were aimed, but rows 2 and 3 came 17 and 34 ps later than aimed and the routed hop's repeaters 32 ps
 slower than r15's, so the routed top missed setup by 34.6 ps before its ECO;
 its ECO's local route was stopped and r16 was not finished. r17 (flow of
 39ebb0a) repeats r16's clock targets with the trunk at three times the
