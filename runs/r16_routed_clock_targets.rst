@@ -188,3 +188,10 @@ only below the point where the two part), or a station for the partial sums
 at mid-spine, which the specification allows once a report shows one of
 their hops failing (r15 and r16 show the row 3 hop failing) and which adds
 one cycle to every lane.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 1a43186, with an empty home folder,
+ended ``8 passed, 0 failed`` in 19 minutes 23 seconds, beside r17's detailed
+route.
