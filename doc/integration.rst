@@ -622,10 +622,10 @@ scripts/lane_latency.py):
 Open items
 ----------
 
-The block is not signed off. The top's whole sign-off run on r15 leaves these
-items open; each stands in signoff/pending with its figure, and the run
-record (runs/r14_budgets_and_mid_station.rst) gives the cause and the next
-step:
+The block is not signed off. The top's whole sign-off run on r15 (its record)
+leaves these items open; each stands in signoff/pending with its figure, and
+the run records (runs/r14_budgets_and_mid_station.rst,
+runs/r16_routed_clock_targets.rst) give the cause and the next step:
 
 .. list-table::
    :header-rows: 1
@@ -647,9 +647,19 @@ step:
      - 51.4 ps at SS against 44.4 ps
      - the sample registers' clocks spread more than the budget assumes
    * - Partition budgets
-     - one input 2.4 ps early at FF; scan ports up to 0.22 ns late in shift
-     - shift at 200 MHz is not closed for the north partitions' chains
+     - one input 2.4 ps early at FF; the scan ports meet the shift budget of
+       3.0 ns
+     - nothing at the ports
    * - DRC M4.W.3
-     - 2,622 markers in r11; r15's DRC had not finished at this commit
+     - 2,622 markers on the partitions' SRAM vias in r11; 2,640 in r15 with
+       the trunk's
      - a fault of the sign-off command's view of the SRAMs (a ``tool:`` row);
        the project's own via check passes
+   * - DRC M4.W.3 and M5.W.3 on the clock trunk
+     - 30 and 2 shapes on the spine axis (r15)
+     - a fault of the design: the trunk's wires are twice the minimum width;
+       the flow gives them three times from r17 on
+   * - power, ir
+     - not run in r15's record (its input folder was emptied by the
+       partition's run); passed in an earlier run on the same layout
+     - nothing
