@@ -189,6 +189,47 @@ at mid-spine, which the specification allows once a report shows one of
 their hops failing (r15 and r16 show the row 3 hop failing) and which adds
 one cycle to every lane.
 
+r18: the trunk fed above the band (global route only)
+------------------------------------------------------
+
+Since the derates count on every part of two clocks below the point where
+they part, delay chains included, r18 (flow of this commit's clock.tcl, on
+r15's placement) feeds the trunk above the band: a feed chain without taps
+runs from the pin to the stage between rows 0 and 1, one branch goes up to
+row 3 (five stages) and one comes back down to the band (three stages), so
+that row 3 follows the band by about two stages without a long chain. A first
+try fed it at row 1's centre with the down branch 4 um from the axis; its
+global route ended with congestion after the repairs (GRT-0116), and it was
+not kept. Fed between rows 0 and 1, with the down branch 8 um from the axis,
+the global-route stage passed with no overflow (setup +7.1 ps, hold -10.8 ps
+on 50 endpoints before the ECO).
+
+Judged the same way on both clock-tree databases (a fresh global route and
+its estimate, the SDC read after it, at SS), against r17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - r17 (trunk from the pin)
+     - r18 (trunk fed above the band)
+   * - samples to row 3, worst slack
+     - -13.7
+     - -33.0
+   * - partial sums from row 3, worst slack
+     - +62.5
+     - +102.6
+   * - the two together
+     - 48.8
+     - 69.6
+   * - the derates' cost on the worst path
+     - 64.3
+     - 54.1
+
+The two hops together gain 20.8 ps; their split is not yet set, since the
+leads and the routed corrections above were measured on the trunk fed from
+the pin. r18 was not routed.
+
 CI
 --
 

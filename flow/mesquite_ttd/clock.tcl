@@ -26,9 +26,16 @@ proc region_of {y} {
 }
 
 # TRUNK
-# A chain of BUFx16f runs from the clock pin up the spine axis, with a stage at each row's centre and one
-# midway, 88 um apart, short enough that no later repair splits a stage. The band, each row station and each
-# partition hang from it, each through as many delay buffers as bring it to the common arrival.
+# Chains of BUFx16f run along the spine axis, with a stage at each row's centre and one midway, 88 um apart,
+# short enough that no later repair splits a stage. A feed chain runs from the clock pin up to the stage
+# between row 0 and row 1 without taps; from there one branch goes up to row 3 (five stages) and another comes
+# back down to the band (three stages). The band, each row station and each partition hang from a branch,
+# each through as many delay buffers as bring it to the common arrival.
+# Fed from the pin, r11 to r17 gave the band and row 3 only the pin and the first stage in common, so the 5%
+# derates counted on almost all of both clocks, delay chains included: some 60 ps of the partial sums' hop
+# from row 3, which kept a few picoseconds (runs/r16_routed_clock_targets.rst). Fed above the band, the two
+# part higher up, and row 3's two stages more give it about the 80 ps by which it should follow the band, so
+# that neither needs a long delay chain, where the derates count as well.
 set clock_port [$block_db findBTerm clk]
 set port_box [$clock_port getBBox]
 set axis [$port_box xCenter]
@@ -60,10 +67,24 @@ foreach bottom $row_bottoms top $row_tops {
   set center [expr {($bottom + $top) / 2}]
   lappend stage_y [expr {([lindex $stage_y end] + $center) / 2}] $center
 }
+# The feed and the up branch keep the stage names of the trunk fed from the pin; the down branch stands
+# 8 um east of the axis
+set middle 3
+set feed_nets {}
 set trunk {}
 set net [$clock_port getNet]
 foreach y $stage_y {
-  set net [new_buffer $trunk_master clkbuf_trunk_[expr {[llength $trunk] / 2}] $axis $y $net]
+  set index [llength $feed_nets]
+  set net [new_buffer $trunk_master clkbuf_trunk_$index $axis $y $net]
+  lappend feed_nets $net
+  if {$index >= $middle} {
+    lappend trunk $y $net
+  }
+}
+set net [lindex $feed_nets $middle]
+for {set index [expr {$middle - 1}]} {$index >= 0} {incr index -1} {
+  set y [lindex $stage_y $index]
+  set net [new_buffer $trunk_master clkbuf_trunkdown_$index [expr {$axis + 8 * $dbu}] $y $net]
   lappend trunk $y $net
 }
 
@@ -72,7 +93,7 @@ foreach y $stage_y {
 # that is an even multiple of the layer's minimum (M4.W.3, M5.W.3), which r15's double-width trunk broke at the
 # clock pin and at its stages on the spine axis; three times the width is an odd multiple.
 create_ndr -name clock_trunk -width {M2:M7 *3} -spacing {M2:M7 *2}
-foreach {y net} $trunk {
+foreach net [lsort -unique [concat $feed_nets [dict values $trunk]]] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
