@@ -274,6 +274,28 @@ was not reached or not measured.
      - -
      - 16,816
      - 2,777
+   * - r17
+     - ``mesquite_ttd``
+     - 39ebb0a
+     - detailed route, before the ECO
+     - -29.8
+     - -
+     - -11.6
+     - 0
+     - 0 (router)
+     - -
+     - -
+   * - r18
+     - ``mesquite_ttd``
+     - cdc2b91
+     - global route
+     - +7.1
+     - 0
+     - -10.8
+     - 0
+     - -
+     - 17,024
+     - 2,800
 
 r06's to r08's, r10's and r14's figures, and r15's sign-off row, are sign-off's own, with extracted parasitics
 (runs/r06_partition_routed_signoff.rst, runs/r07_partition_grid_and_macro_clocks.rst, runs/r08_partition_eco_signoff.rst, runs/r10_top_routed_signoff.rst). r09 is in runs/r09_top_clock_balance.rst, r11 to r13 in runs/r11_top_grid_and_hops.rst (r12 and r13 from the flow's own extraction of the routed top, before its ECO), r14 and r15 in runs/r14_budgets_and_mid_station.rst (r15 from the flow's own extraction of the routed top, before and after its ECO; the first row's cells and area are the global-route stage's); r15's sign-off row and r16 and r17 in runs/r16_routed_clock_targets.rst (r16's routed row from the ECO's extraction, read after the SDC). r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).

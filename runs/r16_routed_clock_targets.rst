@@ -170,7 +170,34 @@ r17 (flow of 39ebb0a, from the clock tree on r15's placement) repeats r16 with
 the trunk's NDR at three times the minimum width and twice the spacing. The
 wider trunk took 21 ps off the registers' mean arrival at the tree stage
 (641.8 ps against r16's 662.8 ps); the global-route stage met setup with
-+31.9 ps and left hold at -7.4 ps before the ECO.
++31.9 ps and left hold at -7.4 ps before the ECO. Routed, before the ECO:
+
+.. code-block:: text
+
+   eco: routed: setup -29.8 ps, hold -11.6 ps, 8 slew or load misses
+   eco: 153 cells added, resized or moved
+   eco: 17713 nets routed again
+
+.. list-table:: r17 routed, offset from the mean of all registers at SS (ps)
+   :header-rows: 1
+
+   * - Group
+     - Expected
+     - Routed
+   * - band
+     - -24.2
+     - -29.8
+   * - row 0 / 1 / 2 / 3
+     - -8.0 / +16.0 / +32.9 / +61.2
+     - -20.1 / +21.3 / +57.3 / +109.0
+
+The worst path is again the partial sum ``row_sum_q[3][10]`` to
+``band_row_q[3][10]`` (-29.8 ps), while the samples to row 3 keep +66.0 ps:
+row 3 stands 139 ps behind the band against the 85 ps aimed at. Rows 2 and 3
+came later than aimed in both r16 (17 and 34 ps) and r17 (24 and 48 ps), so
+the error is not the routes' spread alone: the correction taken from r15 does
+not carry to a trunk whose chains changed. The two hops together keep 36 ps,
+against 7.5 ps in r16. The ECO's full route was running at this commit.
 
 What limits the row 3 hops
 --------------------------
