@@ -661,5 +661,6 @@ runs/r16_routed_clock_targets.rst) give the cause and the next step:
        the flow gives them three times from r17 on
    * - power, ir
      - not run in r15's record (its input folder was emptied by the
-       partition's run); passed in an earlier run on the same layout
+       partition's run); run alone afterwards on the same layout, both pass
+       (2.37% VDD and 2.29% VSS over both levels)
      - nothing

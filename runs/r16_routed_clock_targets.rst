@@ -27,9 +27,25 @@ f31d4aa, run at 6dcd275) took 2 h 23 min on 8 jobs:
 
 power, ir and levels could not run because the partition's own sign-off run
 was started beside it and emptied build/signoff/ttd_part, whose report.json the
-top reads; on the same layout an earlier run had passed power and ir (IR 1.86%
-VDD, 1.89% VSS). The top's run must not share the machine with the partition's.
-runs/signoff.csv holds this run's top figures, without power.
+top reads. The top's run must not share the machine with the partition's.
+runs/signoff.csv holds this run's top figures, without power. Run alone
+afterwards on the same layout:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 185 s
+   PASS  ir           2 of 2 items passed, 1336 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: power_mw=643.33
+
+   split: partition 0.4%, top 2.1%, 2.50% in all (limit 2.5%)
+   VDD: partition 0.167%, top 1.865% (2.202% at the pins of u_part5), 2.369% in all (limit 2.5%)
+   VSS: partition 0.399%, top 1.895% (1.890% at the pins of u_part6), 2.289% in all (limit 2.5%)
+   ir_split: PASS
+
+(``signoff run signoff/mesquite_ttd.toml --only power,ir,levels`` with an
+``--out`` of its own, and scripts/ir_split.py on its report and the
+partition's.)
 
 DRC found a fault of the design, not of the command. r11 had 2,622 M4.W.3
 markers, all on the partitions' vias onto their SRAMs' pins (the ``tool:``

@@ -49,7 +49,9 @@ runs/r16_routed_clock_targets.rst):
   moved 48 nm off its pin (`make own-checks-fault`);
 - power, ir and levels did not run in r15's record: the partition's own
   sign-off run, started beside it, emptied the folder whose report the top
-  reads (an earlier run on the same layout passed power and ir);
+  reads. Run alone afterwards on the same layout (`--only
+  power,ir,levels`), all three pass (IR 1.87% VDD, 1.89% VSS; with the
+  partition's, scripts/ir_split.py finds 2.37% and 2.29% against 2.5%);
 - flat timing of both routed levels repeats the slack items, and
   scripts/port_budgets.tcl finds one sample input of `u_part1` 12.4 ps before
   the partition's clock at FF against 10 ps. The partition's scan ports meet
@@ -103,8 +105,8 @@ commit 58177a3 and again at 36cf33c with equal figures); figures of
 | Flat timing, both levels | WNS >= 0 | setup -2.6 ps at SS; hold -4.2 ps at SS, -6.7 ps at FF, in both modes | r15, scripts/flat_timing.tcl |
 | Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | earliest input -12.4 ps at FF (one pin); scan ports up to 2.82 ns in shift; the rest met | r15, scripts/port_budgets.tcl |
 | Static IR drop, partition | 0.4% | 0.17% VDD, 0.40% VSS | r14 |
-| Static IR drop, top | 2.1% | 1.86% VDD, 1.89% VSS | r15 (an earlier run on the same layout; not run in the record) |
-| Static IR drop, both levels | 2.5% | not read yet on r15 (r11: 1.86% VDD, 2.30% VSS) | r15, scripts/ir_split.py |
+| Static IR drop, top | 2.1% | 1.87% VDD, 1.89% VSS | r15 (`--only power,ir,levels`, after the record) |
+| Static IR drop, both levels | 2.5% | 2.37% VDD (2.20% of it at the pins of u_part5), 2.29% VSS | r15, r14, scripts/ir_split.py |
 | Clock slew at TT | 60 ps | partition 32.4 ps | r14 |
 | Data slew | 320 ps | partition passes; top 444 ps on 10 pins | r14, r15 |
 | Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` |
@@ -120,7 +122,7 @@ commit 58177a3 and again at 36cf33c with equal figures); figures of
 | Scan chains | at most 1,500 flops, no chain across an instance | 48 partition chains of 1,055 to 1,056 flops; spine chains of 819 to 820 and 138 | r14, r15 |
 | Channels between partitions | at most 12 um | 2.2 um | r15, scripts/check_floorplan.py |
 | DRC, LVS | clean | LVS clean at both levels; DRC: partition's sample clean; top: M4.W.3 2,640 and M5.W.3 2 markers, those on the spine axis on the clock trunk (r11, before the trunk: 2,622 M4.W.3 on the partitions' SRAM vias) | r14, r15 |
-| Top power | | 642 mW on the workload | r11 |
+| Top power | | 643 mW on the workload | r15 (`--only power,ir,levels`) |
 
 ## Layout of the repository
 
