@@ -106,7 +106,7 @@ commit 58177a3 and again at 36cf33c with equal figures); figures of
 | Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | earliest input -12.4 ps at FF (one pin); scan ports up to 2.82 ns in shift; the rest met | r15, scripts/port_budgets.tcl |
 | Static IR drop, partition | 0.4% | 0.17% VDD, 0.40% VSS | r14 |
 | Static IR drop, top | 2.1% | 1.87% VDD, 1.89% VSS | r15 (`--only power,ir,levels`, after the record) |
-| Static IR drop, both levels | 2.5% | 2.37% VDD (2.20% of it at the pins of u_part5), 2.29% VSS | r15, r14, scripts/ir_split.py |
+| Static IR drop, both levels | 2.5% | 2.37% VDD (the top 2.20% to the pins of u_part5, the partition 0.17%), 2.29% VSS | r15, r14, scripts/ir_split.py |
 | Clock slew at TT | 60 ps | partition 32.4 ps | r14 |
 | Data slew | 320 ps | partition passes; top 444 ps on 10 pins | r14, r15 |
 | Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` |
