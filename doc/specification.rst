@@ -813,20 +813,34 @@ r08's views). The partition's own registers average 253 ps and 150 ps, so the
 midpoint leaves them about 22 ps late at SS and 11 ps late at FF. The port
 budgets count from the registers' mean, not from the midpoint.
 
-A trunk of BUFx16f stages runs from the clock pin up the spine axis, one stage
-every 88 um, on wires of twice the width and spacing (a non-default rule). The
-south band and each row station get a root buffer of their own on it and a
-tree of their own under it, with buffers about 100 um apart. Every group (the
-band, each row station, each clock gate and each partition) hangs from its
-source through a chain of delay buffers, sized by measurement at both corners
-until it lands on the common arrival, and the partitions hang through a
-buffer beside their pin at the spine registers' mean arrival less their
-insertion. The placement estimate knows nothing of the trunk's wide wires, so
-the groups are measured on a global route of the whole top while they are
-balanced. Row ``r``'s station is clocked 15 ``r`` ps after the band at SS (9
-``r`` ps at FF), which gives the long hops north (the samples to row 3 are the
-longest, about 810 um) the time that the hops back can spare. The mid-spine
-station of the configuration bus lies in row 1 and takes row 1's clock.
+A trunk of BUFx16f stages runs along the spine axis, one stage every 88 um, on
+wires of three times the minimum width and twice the spacing (a non-default
+rule; the deck forbids widths that are even multiples of the minimum, which
+r15's double-width trunk broke). A feed chain without taps runs from the clock
+pin up to the stage between rows 0 and 1; from there one branch goes up to
+row 3 (five stages) and one comes back down to the band (three stages), so
+that the band and the north rows part at that stage and row 3 follows the
+band by about two stages without a long delay chain (from r18; r11 to r17 fed
+the trunk from the pin, and the band and row 3 then shared only its first
+stage, so the 5% derates counted on nearly all of both clocks). The south band
+and each row station get a root buffer of their own on a branch and a tree of
+their own under it, with buffers about 100 um apart. Every group (the band,
+each row station, each clock gate and each partition) hangs from its source
+through a chain of delay buffers, sized by measurement at both corners until
+it lands on its target, and the partitions hang through a buffer beside their
+pin at the spine registers' mean arrival less their insertion. The placement
+estimate knows nothing of the trunk's wide wires, so the groups are measured
+on a global route of the whole top while they are balanced.
+
+Row ``r``'s station stands behind the band at SS by a routed gap (18, 38, 58
+and 80 ps for rows 0 to 3), which gives the long hops north (the samples to
+row 3 are the longest, about 810 um) the time that the hops back can spare;
+each group's target is moved by the difference between r15's routed arrival
+and its tree stage's estimate (from r16; r11 to r15 set the rows 15 ``r`` ps
+apart on the estimate). In r16 and r17 the band and row 1 came where aimed,
+and rows 2 and 3 came 17 to 48 ps later (runs/r16_routed_clock_targets.rst).
+The mid-spine station of the configuration bus lies in row 1 and takes row
+1's clock.
 
 The north partitions set the spine's insertion: their registers run about
 253 ps behind their clock pin at SS, and that pin lies at the far end of the
