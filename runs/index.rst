@@ -285,6 +285,17 @@ was not reached or not measured.
      - 0 (router)
      - -
      - -
+   * - r17
+     - ``mesquite_ttd``
+     - 39ebb0a
+     - final, after the ECO
+     - -13.5
+     - -19.5
+     - +2.6
+     - 0
+     - 0 (router)
+     - 16,962
+     - 2,791
    * - r18
      - ``mesquite_ttd``
      - cdc2b91

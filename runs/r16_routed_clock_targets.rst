@@ -213,7 +213,32 @@ row 3 stands 139 ps behind the band against the 85 ps aimed at. Rows 2 and 3
 came later than aimed in both r16 (17 and 34 ps) and r17 (24 and 48 ps), so
 the error is not the routes' spread alone: the correction taken from r15 does
 not carry to a trunk whose chains changed. The two hops together keep 36 ps,
-against 7.5 ps in r16. The ECO's full route was running at this commit.
+against 7.5 ps in r16.
+
+r17's ECO (one full round) then ended clean after 60 passes of the detailed
+router, and the final database gives, from the flow's own extraction:
+
+.. code-block:: text
+
+   eco: eco_round1 routed: setup -13.5 ps, hold 2.6 ps, 22 slew or load misses
+   clock_report: band   1141 registers, mean clock arrival 633.8 ps at SS
+   clock_report: row 3   237 registers, mean clock arrival 738.7 ps at SS
+   clock_report: worst setup path u_spine/u_smp_fanout/band_samples[88]$_DFF_P_/QN to u_spine/u_smp_fanout/row_samples[340]$_DFF_P_/D, slack -13.5 ps, 48.5 ps without the clock derates, which cost it 62.0 ps
+
+The ECO's new route of every wire, the clock's included, moved row 3 from 139
+to 100 ps behind the band (groups as above: band -25.9 ps, row 3 +74.6 ps),
+and the worst path turned from the sums back to the samples north (-13.5 ps
+on 3 endpoints). The routed clock thus moves by tens of picoseconds from one
+route of the same netlist to the next, as much as the hops' slack: the trunk
+and the region roots' wires need a route that stays put (drawn as fixed
+wires before the signals are routed) before any balance can hold. The 30%
+slew margin did not hold either: 22 repeater inputs over 320 ps (worst 441
+ps) after the new route. Flat timing of both routed levels: setup -13.5 ps
+at SS, hold met at SS and FF in both modes (+3.8 and +2.6 ps);
+scripts/port_budgets.tcl passes at FF in both modes and fails at SS, where
+the north partitions' outputs must hold up to 43.7 ps (``u_part6``) against
+30 ps, since row 3's station now stands 75 ps after the registers' mean.
+r17 was not signed off.
 
 What limits the row 3 hops
 --------------------------

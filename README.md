@@ -66,16 +66,20 @@ and row 1 came where they were aimed, but rows 2 and 3 came 17 and 34 ps later t
 slower than r15's, so the routed top missed setup by 34.6 ps before its ECO;
 its ECO's local route was stopped and r16 was not finished. r17 (flow of
 39ebb0a) repeats r16's clock targets with the trunk at three times the
-width: routed, it missed setup by 29.8 ps on the same hop before its ECO,
-whose full route was running at this commit; rows 2 and 3 again came later
-than aimed (24 and 48 ps). r18 (flow of cdc2b91) feeds the trunk above the
+width: routed, it missed setup by 29.8 ps on the same hop before its ECO
+(rows 2 and 3 again came later than aimed, by 24 and 48 ps), and after the
+ECO's new route of every wire -13.5 ps on the samples north, with 22 slews
+over 320 ps: that route moved row 3's clock 38 ps toward the band. The
+routed clock moves by as much as the hops' slack from one route to the next,
+so its trunk needs wires that stay put. r18 (flow of cdc2b91) feeds the trunk above the
 band, so that the band and row 3 part higher and row 3 follows the band
 without a long delay chain; judged at the clock-tree stage on a global-route
 estimate, the two row 3 hops keep 20.8 ps more between them than r17's and
 the derates cost the worst path 54.1 ps against 64.3 ps. r18 was not routed. What limits the hops: the band and row 3 share only the first trunk
 stage, so the 5% derates cost about 60 ps of a hop of about 680 ps, and two
-routes of the same hop differ by as much as its slack. Next: route r18 with its
-split between the two hops set from r17's routed arrivals, or a station for
+routes of the same hop differ by as much as its slack. Next: draw the trunk's and the region roots' wires as fixed wires before
+the signals are routed, route r18 with its split between the two hops set
+from the routed arrivals, or a station for
 the partial sums at mid-spine, which the specification allows once a hop
 fails and which adds one cycle to every lane.
 
