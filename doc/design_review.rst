@@ -270,7 +270,9 @@ by a review of the plan.
        (r15, r16), on hops that keep a few picoseconds.
      - blocks sign-off
      - Open. r16's targets from r15's routed arrivals brought the band and
-       row 1 within 3 ps but rows 2 and 3 17 and 34 ps off.
+       row 1 within 3 ps but rows 2 and 3 17 and 34 ps off; in r17 the ECO's
+       new route moved row 3's clock 38 ps, so the trunk needs wires that
+       stay put from route to route.
      - runs/r16_routed_clock_targets.rst
    * - F4
      - A top's sign-off run reads the partition's report.json, which the
