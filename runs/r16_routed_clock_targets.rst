@@ -304,3 +304,6 @@ CI
 ``.ci/run`` on a fresh clone of commit 1a43186, with an empty home folder,
 ended ``8 passed, 0 failed`` in 19 minutes 23 seconds, beside r17's detailed
 route.
+
+``.ci/run`` on a fresh clone of commit 0fb2d95, with an empty home folder,
+ended ``8 passed, 0 failed`` in 16 minutes 16 seconds.
