@@ -280,3 +280,12 @@ by a review of the plan.
      - minor
      - The two runs go one after the other.
      - r15's record (power, ir and levels could not run)
+   * - F5
+     - The partition's synthesis read every file in rtl/, so its build
+       counted the spine's files among its inputs, and a change to the spine
+       alone would have rebuilt the signed-off partition from synthesis on.
+     - minor
+     - flow/ttd_part/config.mk names only the partition's own modules
+       (commit of the mid-spine station of the samples and sums).
+     - The partition's synthesis from those files alone gave a netlist
+       byte-identical to r14's (compared with cmp)

@@ -268,11 +268,11 @@ own clock. Either reset may be asserted alone, with the other domain running:
 
 * Core reset alone. ``pnt_ready`` falls, both update slots empty, and the
   timebase, accumulators and every register return to their reset values.
-  ``beam_out_valid`` is low until the timebase reads 256 + 23 again. Ring
+  ``beam_out_valid`` is low until the timebase reads 256 + 25 again. Ring
   requests for this block get an error response while the reset lasts and for
   up to five ``ring_clk`` edges after it, and other ring traffic is forwarded
-  as usual. The partitions enter reset three cycles after the spine, so a
-  partition access sent up to three cycles before the reset may still be
+  as usual. The partitions enter reset four cycles after the spine, so a
+  partition access sent up to four cycles before the reset may still be
   performed, although it is answered with an error.
 * Ring reset alone. ``ring_out_valid`` is low and beats on ``ring_in`` are
   ignored. A request in progress in the core is finished without an answer,
@@ -478,9 +478,10 @@ Bus plan
 The spine's buses, with their width, layers, stations, repeaters and longest
 hop, are given in the specification's bus plan as built, measured on the
 routed top of r15 by scripts/bus_plan.tcl. Every partition's samples and sums
-pass one station in its row and registers in the south band, so the latency
-is the same for every channel. The top testbench measured it on every lane
-(``test=workload`` and ``test=impulse`` at commit 58177a3, read by
+pass one station in its row, the mid-spine station and registers in the south
+band, so the latency is the same for every channel. The top testbench measured
+it on every lane (``test=workload`` and ``test=impulse``, at the commit that
+added the mid-spine station of the samples and sums, read by
 scripts/lane_latency.py):
 
 .. list-table:: Latency from ``smp_in`` to ``beam_out`` at zero programmed delay
@@ -493,131 +494,131 @@ scripts/lane_latency.py):
    * - 0
      - 0
      - 0
-     - 23
+     - 25
    * - 1
      - 1
      - 0
-     - 23
+     - 25
    * - 2
      - 2
      - 0
-     - 23
+     - 25
    * - 3
      - 3
      - 0
-     - 23
+     - 25
    * - 4
      - 4
      - 0
-     - 23
+     - 25
    * - 5
      - 5
      - 0
-     - 23
+     - 25
    * - 6
      - 6
      - 0
-     - 23
+     - 25
    * - 7
      - 7
      - 0
-     - 23
+     - 25
    * - 8
      - 0
      - 1
-     - 23
+     - 25
    * - 9
      - 1
      - 1
-     - 23
+     - 25
    * - 10
      - 2
      - 1
-     - 23
+     - 25
    * - 11
      - 3
      - 1
-     - 23
+     - 25
    * - 12
      - 4
      - 1
-     - 23
+     - 25
    * - 13
      - 5
      - 1
-     - 23
+     - 25
    * - 14
      - 6
      - 1
-     - 23
+     - 25
    * - 15
      - 7
      - 1
-     - 23
+     - 25
    * - 16
      - 0
      - 2
-     - 23
+     - 25
    * - 17
      - 1
      - 2
-     - 23
+     - 25
    * - 18
      - 2
      - 2
-     - 23
+     - 25
    * - 19
      - 3
      - 2
-     - 23
+     - 25
    * - 20
      - 4
      - 2
-     - 23
+     - 25
    * - 21
      - 5
      - 2
-     - 23
+     - 25
    * - 22
      - 6
      - 2
-     - 23
+     - 25
    * - 23
      - 7
      - 2
-     - 23
+     - 25
    * - 24
      - 0
      - 3
-     - 23
+     - 25
    * - 25
      - 1
      - 3
-     - 23
+     - 25
    * - 26
      - 2
      - 3
-     - 23
+     - 25
    * - 27
      - 3
      - 3
-     - 23
+     - 25
    * - 28
      - 4
      - 3
-     - 23
+     - 25
    * - 29
      - 5
      - 3
-     - 23
+     - 25
    * - 30
      - 6
      - 3
-     - 23
+     - 25
    * - 31
      - 7
      - 3
-     - 23
+     - 25
 
 Open items
 ----------

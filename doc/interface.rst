@@ -304,8 +304,8 @@ Core reset alone (``rst_n`` low, ``ring_clk`` running):
 * while the ring side sees the flag, every request for this subsystem gets an
   error response, and a request already crossing to the core is answered with
   one error response;
-* the partitions enter reset three cycles after the spine, so a partition
-  access that the spine sent on the configuration bus up to three cycles
+* the partitions enter reset four cycles after the spine, so a partition
+  access that the spine sent on the configuration bus up to four cycles
   before the core reset may still be performed in the partition, although it
   is answered with an error. The calibration macro is not reset, so such a
   ``CAL_HI`` write may have changed its word;
@@ -365,6 +365,6 @@ Requests that meet
    * - Clear of a status bit or counter in the same cycle as its event
      - The event wins: the bit stays set, the counter reads 1
    * - Ring access to a partition window within 16 cycles after a core reset
-     - Waits until the partitions have left reset (three cycles behind the spine)
+     - Waits until the partitions have left reset (four cycles behind the spine)
    * - Second ring request before the response
      - Not allowed by the ring protocol; the node's behaviour is undefined

@@ -269,20 +269,20 @@ not enabled). ``LC`` is 3.
      - Stages
      - Cycles
    * - Spine in
-     - S0 (south band), S1 (row station)
-     - 2
+     - S0 (south band), mid-spine station, S1 (row station)
+     - 3
    * - Partition
      - input register, delay accumulator, read position, position pipeline
        (3), tap select, tap register, branch filters, Horner (3), rotator
        products, rounding and saturation, channel sum, output register
      - 16
    * - Spine out
-     - row station pair add, south band landing, four-row add, cascade add,
-       output register
-     - 5
+     - row station pair add, mid-spine station, south band landing, four-row
+       add, cascade add, output register
+     - 6
    * - Total ``L``
      -
-     - 23
+     - 25
 
 .. list-table:: Partition stages, counted from the cycle in which a sample stands on ``smp_in``
    :header-rows: 1
@@ -315,8 +315,9 @@ same output sample.
 
 The partition's own latency ``P`` counts from the cycle in which a sample
 stands on its ``smp_in`` pins to the cycle in which its contribution stands on
-``pbeam``: ``P`` = 16 for 4 and 5 taps and 17 for 6, so ``L = P + 7`` is 23 or
-24, against the limit of 28. The latency is the same for every channel, row and
+``pbeam``: ``P`` = 16 for 4 and 5 taps and 17 for 6, so ``L = P + 9`` is 25 or
+26, against the limit of 28 (``P + 7``, 23 or 24, until the mid-spine station
+of the samples and partial sums; see RTL freeze). The latency is the same for every channel, row and
 delay, and the testbench measures it on every lane.
 
 ``beam_out_valid`` is low in reset and rises in the cycle in which the
@@ -452,18 +453,24 @@ Sample fan-out
 ~~~~~~~~~~~~~~
 
 S0 registers all 384 bits of ``smp_in`` in the south band, in lane order,
-under the pins. Between S0 and S1 the bus is reordered to partition order:
-partition ``p`` receives lanes ``p``, ``p+8``, ``p+16`` and ``p+24`` as its
-channels 0 to 3 (``smp_in`` bits ``12j+11:12j`` of the partition). S1 is a row
-station placed at each row, holding the 96 bits of that row's two partitions.
-Every partition sees exactly two spine stages.
+under the pins. Between S0 and the mid-spine station the bus is reordered to
+partition order: partition ``p`` receives lanes ``p``, ``p+8``, ``p+16`` and
+``p+24`` as its channels 0 to 3 (``smp_in`` bits ``12j+11:12j`` of the
+partition). The mid-spine station (``mid_samples``) holds all 384 bits
+halfway up the spine, and S1 is a row station placed at each row, holding the
+96 bits of that row's two partitions. Every partition sees exactly three
+spine stages. The update broadcast and the partitions' reset copies pass the
+same mid-spine station (``part_bus``, ``mid_pt_*`` and ``mid_rst_n``), so each
+partition sees its samples, its updates and its reset release in the same
+relation as without it.
 
 Beam sum
 ~~~~~~~~
 
-Each row station adds its pair's ``pbeam`` words into a register. The south
-band adds the four row sums in two register stages, adds the cascade input, and
-registers ``beam_out``.
+Each row station adds its pair's ``pbeam`` words into a register. Every row
+sum stops in the mid-spine station (``mid_row_*``) and lands in the south band
+(``band_row_*``); the band adds the four row sums in a register stage, adds the
+cascade input, and registers ``beam_out``.
 
 Ring node and registers
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -693,15 +700,15 @@ Bus plan
    * - Samples
      - 384 into S0, 96 to each row
      - south band to each row station on M5 and M7 in the spine
-     - S0 at the pins, S1 at each row
+     - S0 at the pins, mid-spine, S1 at each row
    * - Partial sums
      - 2 x 10 from each partition, 2 x 11 from each row
      - row station to the south band, beside the samples
-     - row station adder, two south band stages
+     - row station adder, mid-spine, two south band stages
    * - Update broadcast
      - 32 + 2
      - south band to every row
-     - registered in the south band
+     - registered in the south band, at mid-spine and at each row
    * - Configuration bus
      - 12 + 32 + 1 + 8 selects out, 33 back from each partition
      - shares the spine with the broadcast
@@ -832,15 +839,17 @@ pin at the spine registers' mean arrival less their insertion. The placement
 estimate knows nothing of the trunk's wide wires, so the groups are measured
 on a global route of the whole top while they are balanced.
 
-Row ``r``'s station stands behind the band at SS by a routed gap (18, 38, 58
-and 80 ps for rows 0 to 3), which gives the long hops north (the samples to
-row 3 are the longest, about 810 um) the time that the hops back can spare;
-each group's target is moved by the difference between r15's routed arrival
-and its tree stage's estimate (from r16; r11 to r15 set the rows 15 ``r`` ps
-apart on the estimate). In r16 and r17 the band and row 1 came where aimed,
-and rows 2 and 3 came 17 to 48 ps later (runs/r16_routed_clock_targets.rst).
-The mid-spine station of the configuration bus lies in row 1 and takes row
-1's clock.
+From r19 every group stands level: with the mid-spine station no hop is longer
+than half the spine, so the rows need no lead over the band, and each row's
+station keeps to its partitions' registers, from which the port budgets count.
+r15 to r18 set row ``r``'s station behind the band at SS by a routed gap (18,
+38, 58 and 80 ps for rows 0 to 3), which gave the long hops north (the samples
+to row 3, about 810 um) the time that the hops back could spare, and moved each
+group's target by the difference between r15's routed arrival and its tree
+stage's estimate; the corrections stay. In r16 and r17 the band and row 1 came
+where aimed, and rows 2 and 3 came 17 to 48 ps later
+(runs/r16_routed_clock_targets.rst).
+The mid-spine station lies in row 1 and takes row 1's clock.
 
 The north partitions set the spine's insertion: their registers run about
 253 ps behind their clock pin at SS, and that pin lies at the far end of the
@@ -897,7 +906,7 @@ Size
 ----
 
 The sizing parameter is ``FARROW_TAPS``, the length of each branch filter, 4
-to 6. Every tap count meets the 28-cycle latency (``L`` = 23, 23 and 24).
+to 6. Every tap count meets the 28-cycle latency (``L`` = 25, 25 and 26).
 
 .. list-table:: First synthesis of ``ttd_part`` (SS libraries, speed mapping)
    :header-rows: 1
@@ -1001,3 +1010,18 @@ is recorded with it.
      - r11: two band-to-north-station configuration hops of about 700 um
        missed setup by 7.1 ps at SS after the ECO, and three flow attempts
        (r11 to r13, runs/r11_top_grid_and_hops.rst) did not close them
+   * - ``smp_fanout``, ``beam_sum``, ``part_bus``: the samples (384 bits
+       north) and the row sums (4 x 22 bits back) pass a station at
+       mid-spine, and so do the update broadcast and the partitions' reset
+       copies, which must stay in step with the samples; ``L`` goes from 23
+       to 25 cycles on every lane (``LATENCY`` of ``beam_sum`` and
+       ``ttd_spine``, ``SPINE_IN`` and ``SPINE_OUT`` of the model)
+     - the band-to-row-3 hops of about 680 ps missed at SS on every routed
+       top: -2.6 ps on a partial sum from row 3 (r15, after its ECO), -34.6
+       ps on the same hop before the ECO (r16), -29.8 ps before and -13.5 ps
+       on the samples north after the ECO (r17). Three flow attempts (r15:
+       balance on global-route estimates; r16 and r17: aim each clock group
+       at its routed arrival; r18: feed the trunk above the band) left two
+       routes of the same hop differing by as much as its slack
+       (runs/r16_routed_clock_targets.rst). The architecture gives every row
+       the same extra station when the longest hop misses.

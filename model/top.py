@@ -5,8 +5,8 @@ from .pointing import TIMEBASE, PointingControl
 
 LANES = 32
 PARTITIONS = 8
-SPINE_IN = 2
-SPINE_OUT = 5
+SPINE_IN = 3
+SPINE_OUT = 6
 CASCADE_LATENCY = 3
 FILL = 256
 

@@ -1,6 +1,6 @@
 // Lossless sum of the eight partial beams and the cascade beam.
 module beam_sum #(
-  parameter int LATENCY = 23          // sample in to beam out
+  parameter int LATENCY = 25          // sample in to beam out
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,6 +20,8 @@ module beam_sum #(
 
   logic signed [10:0] row_sum_i [4];
   logic signed [10:0] row_sum_q [4];
+  logic signed [10:0] mid_row_i [4];
+  logic signed [10:0] mid_row_q [4];
   logic signed [10:0] band_row_i [4];
   logic signed [10:0] band_row_q [4];
   logic signed [12:0] chip_sum_i;
@@ -40,12 +42,20 @@ module beam_sum #(
       row_sum_q[row] <= 11'($signed(part_pbeam_q[20*row +: 10])) + 11'($signed(part_pbeam_q[20*row + 10 +: 10]));
     end
 
-    // Landing in the south band
-    // The hop from the north row takes most of a cycle, so the row sums
-    // land in registers and the four-way add follows in the next stage.
+    // Mid-spine station
+    // The hop from the north row to the band took the whole cycle, so every
+    // row's sum stops halfway down the spine.
     always_ff @(posedge clk) begin
-      band_row_i[row] <= row_sum_i[row];
-      band_row_q[row] <= row_sum_q[row];
+      mid_row_i[row] <= row_sum_i[row];
+      mid_row_q[row] <= row_sum_q[row];
+    end
+
+    // Landing in the south band
+    // The row sums land in registers and the four-way add follows in the
+    // next stage.
+    always_ff @(posedge clk) begin
+      band_row_i[row] <= mid_row_i[row];
+      band_row_q[row] <= mid_row_q[row];
     end
 
   end

@@ -79,7 +79,7 @@ module cfg_ctrl (
   assign part = offset[14:12];
   assign row = offset[14:13];
 
-  // The partitions leave reset three cycles after the spine, so their
+  // The partitions leave reset four cycles after the spine, so their
   // window stays closed for the first 16 cycles.
   always_ff @(posedge clk) begin
     if (!rst_n)

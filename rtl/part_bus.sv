@@ -1,5 +1,5 @@
 // Row stations of the update broadcast, configuration bus and reset copies,
-// and the configuration bus's mid-spine station.
+// and their mid-spine station.
 module part_bus (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,7 +35,7 @@ module part_bus (
   // The configuration bus stops halfway up the spine in both directions, so
   // that no hop between the south band and a row station is longer than half
   // the spine. Every row passes the same station, so every partition's access
-  // takes the same two cycles more. The update broadcast does not stop here.
+  // takes the same two cycles more.
   logic [7:0]   mid_cfg_sel;
   logic         mid_cfg_we;
   logic [11:0]  mid_cfg_addr;
@@ -63,6 +63,23 @@ module part_bus (
     mid_rdata <= station_rdata_all;
   end
 
+  // UPDATE BROADCAST AND RESET, MID-SPINE STATION
+  // The samples stop halfway up the spine too (smp_fanout), so the update
+  // broadcast and the partitions' reset stop there with them: every partition
+  // sees its samples, its updates and its reset release one cycle later
+  // together, in the same relation as without the station.
+  logic        mid_rst_n;
+  logic        mid_pt_valid;
+  logic [31:0] mid_pt_data;
+  logic        mid_pt_apply;
+
+  always_ff @(posedge clk) begin
+    mid_rst_n <= band_rst_n;
+    mid_pt_valid <= pt_valid;
+    mid_pt_data <= pt_data;
+    mid_pt_apply <= pt_apply;
+  end
+
   // ROW STATIONS
   // The four stations carry equal copies, and so do the last reset stages of
   // a pair. They are kept apart in synthesis, because each copy is placed at
@@ -84,7 +101,7 @@ module part_bus (
     // Reset
     (* keep *)
     always_ff @(posedge clk) begin
-      station_rst_n <= band_rst_n;
+      station_rst_n <= mid_rst_n;
     end
 
     (* keep *)
@@ -98,13 +115,13 @@ module part_bus (
     end
 
     // Update broadcast and configuration request
-    // The hop from the south band takes most of a cycle, so these stations
-    // have no enable or reset in front of their flops.
+    // The hop from the mid-spine station is long, so these stations have no
+    // enable or reset in front of their flops.
     (* keep *)
     always_ff @(posedge clk) begin
-      station_pt_valid <= pt_valid;
-      station_pt_data <= pt_data;
-      station_pt_apply <= pt_apply;
+      station_pt_valid <= mid_pt_valid;
+      station_pt_data <= mid_pt_data;
+      station_pt_apply <= mid_pt_apply;
       station_cfg_sel <= mid_cfg_sel[2*row +: 2];
       station_cfg_we <= mid_cfg_we;
       station_cfg_addr <= mid_cfg_addr;

@@ -45,7 +45,7 @@ module ttd_spine #(
 );
 
   // Partition latency is 16 cycles up to five taps and 17 at six
-  localparam int LATENCY = (FARROW_TAPS > 5) ? 24 : 23;
+  localparam int LATENCY = (FARROW_TAPS > 5) ? 26 : 25;
 
   logic        core_rst_n;
   logic        ring_sync_rst_n;

@@ -234,13 +234,12 @@ proc view_insertion {master corner} {
 # trunk, and each gate from its own region's root, which puts its gated branch level with the rest. Its arrival
 # is its registers' mean, or for a partition the arrival at its pin plus the insertion in its view. Its lead
 # is how far after the common arrival it is meant to stand, and a gate takes its region's.
-# Each lead is the routed gap that the group should keep behind the band at the slow corner. r11 to r15 set the
-# rows 15 r ps apart on global-route estimates (with no lead, the samples to the north station closed by 1 ps at
-# global route; with 30 ps on every row, hold buffers for the short hop to row 0 went onto nets that also make the
-# long hop to row 3). Routed, r15's rows stood 41, 59, 75 and 89 ps behind its band, and row 3's hops kept
-# +15.6 ps north (samples) and -2.6 ps back (partial sums): 80 ps shares them. Row 0 takes the gap that shares
-# the hops between it and row 3 (r15: +43.5 ps south, +15.4 ps north on the pointing data at 48 ps).
-set routed_leads {band 0.0 row0 18.0 row1 38.0 row2 58.0 row3 80.0}
+# Each lead is the routed gap that the group should keep behind the band at the slow corner. r15 to r18 set the
+# rows 18 to 80 ps behind the band to share the hops between the band and row 3 (samples north, partial sums
+# back), about 680 ps each, which no lead closed on a routed layout. With the mid-spine station no hop is longer
+# than half the spine and has some 300 ps to spare, so every group stands level: the rows' stations then keep
+# to their partitions' registers, whose port budgets count from them.
+set routed_leads {band 0.0 row0 0.0 row1 0.0 row2 0.0 row3 0.0}
 
 # ROUTED CORRECTIONS
 # The global-route estimate that the groups are balanced on differs from the extracted routing: in r15 the band

@@ -328,13 +328,16 @@ foreach entry [lsort -integer -index 0 $station_registers] {
 puts "floorplan: [llength $station_registers] row station registers placed at their partitions"
 
 # MID-SPINE STATION
-# The configuration bus's station stands on the spine axis halfway between the foot of the spine and the
-# north row's station, so that neither of its hops is longer than half the spine
+# The station of the samples, the partial sums, the update broadcast, the reset and the configuration bus
+# stands on the spine axis halfway between the foot of the spine and the north row's station, so that no hop
+# is longer than half the spine
 set north_station_y [expr {([lindex $row_y end] + $part_height / 2.0) * $dbu}]
 set mid_y [expr {round(([lindex $row_y 0] * $dbu - $row_height + $north_station_y) / 2.0)}]
 set mid_registers {}
 foreach inst [$block_db getInsts] {
-  if {![$inst isPlaced] && [is_register $inst] && [string match u_spine/u_part_bus/mid_* [$inst getName]]} {
+  set name [$inst getName]
+  if {![$inst isPlaced] && [is_register $inst] && ([string match u_spine/u_part_bus/mid_* $name]
+      || [string match u_spine/u_smp_fanout/mid_* $name] || [string match u_spine/u_beam_sum/mid_* $name])} {
     lappend mid_registers $inst
   }
 }

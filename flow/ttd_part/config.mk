@@ -1,5 +1,7 @@
 export DESIGN := ttd_part
-export RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# Only the partition's own modules, so that a change to the spine leaves the partition's build standing
+export RTL_FILES ?= $(addprefix rtl/,cal_ram.sv chan.sv farrow.sv geom.sv psum.sv rotator.sv sample_buffer.sv \
+  switch_ctrl.sv tap_window.sv ttd_part.sv)
 
 # MACROS
 export BLACKBOXES := fakeregfile_64x64 fakeram_256x64

@@ -24,14 +24,14 @@ def impulse_rows(lane, row, length=LENGTH):
 
 
 def test_latency():
-    assert [top_latency(taps) for taps in (4, 5, 6)] == [23, 23, 24]
+    assert [top_latency(taps) for taps in (4, 5, 6)] == [25, 25, 26]
 
 
 def test_beam_out_valid_rises_at_256_plus_latency():
     expect = TopModel().run(finish(quiet_rows()), [])
     valid = [entry[1] for entry in expect]
-    assert valid.index(1) == 256 + 23
-    assert all(valid[256 + 23:])
+    assert valid.index(1) == 256 + 25
+    assert all(valid[256 + 25:])
     assert all(entry[0] for entry in expect)
     assert all(entry[2] for entry in expect)
 
@@ -40,8 +40,8 @@ def test_beam_out_valid_rises_at_256_plus_latency():
 def test_impulse_latency_on_every_lane(lane):
     expect = TopModel().run(finish(impulse_rows(lane, 400)), [])
     beams = [index for index, entry in enumerate(expect) if entry[3] or entry[4]]
-    assert beams == [400 + 23]
-    assert expect[423][3:] == (62, -63)
+    assert beams == [400 + 25]
+    assert expect[425][3:] == (62, -63)
 
 
 def test_lane_order():
@@ -62,7 +62,7 @@ def cascade_rows():
 
 def test_cascade_is_ignored_until_enabled():
     expect = TopModel().run(finish(cascade_rows()), [])
-    assert expect[423][3:] == (62, -63)
+    assert expect[425][3:] == (62, -63)
     assert expect[424][3:] == (0, 0)
 
 
@@ -76,7 +76,7 @@ def test_cascade_adds_three_cycles_late_and_saturates():
     rows[680][1:4] = [1, 32767, -32768]
     expect = TopModel().run(finish(rows), [enable])
     assert expect[424][3:] == (32000 + 421, -32000 - 421)
-    assert expect[423][3:] == (32000 + 420 + 62, -32000 - 420 - 63)
+    assert expect[425][3:] == (32000 + 422 + 62, -32000 - 422 - 63)
     assert expect[683][3:] == (32767, -32768)
     assert expect[684][3:] == (32000 + 681, -32000 - 681)
 
@@ -105,7 +105,7 @@ def test_programmed_delay_on_one_lane():
     offers = [(60, pack_update(300, 0, 0, 0))]
     expect = TopModel().run(finish(rows), accesses, offers)
     beams = [index for index, entry in enumerate(expect) if entry[3] or entry[4]]
-    assert beams == [500 + 40 + 23]
+    assert beams == [500 + 40 + 25]
 
 
 def test_uncalibrated_lane_must_be_silent():
@@ -126,9 +126,9 @@ def test_core_reset_in_mid_test():
     assert [entry[2] for entry in expect[298:315]] == [1, 1] + [0] * 12 + [1] * 3
     restart = 312
     valid = [entry[1] for entry in expect]
-    assert valid[:300] == [0] * 279 + [1] * 21
-    assert valid[300:].index(1) + 300 == restart + 256 + 23
-    assert expect[823][3:] == (62, -63)
+    assert valid[:300] == [0] * 281 + [1] * 19
+    assert valid[300:].index(1) + 300 == restart + 256 + 25
+    assert expect[825][3:] == (62, -63)
 
 
 def test_update_offered_during_reset_is_taken_at_timebase_zero():
@@ -222,7 +222,7 @@ def test_top_is_the_sum_of_eight_partitions():
 
     checked = 0
     for timebase, entry in enumerate(expect):
-        sample = timebase - 23
+        sample = timebase - 25
         if entry[1] and sample in sums:
             assert entry[3:] == tuple(sums[sample]), sample
             checked += 1
