@@ -260,34 +260,62 @@ set routed_correction {
   u_part0 {SS 24.1 FF 14.7} u_part1 {SS 24.4 FF 14.6} u_part2 {SS 14.8 FF 15.1} u_part3 {SS 24.5 FF 19.8}
   u_part4 {SS 29.9 FF 29.3} u_part5 {SS 31.9 FF 29.9} u_part6 {SS 37.2 FF 37.0} u_part7 {SS 36.9 FF 36.8}
 }
+# A clock gate that a new synthesis has named anew takes the mean of its module's gates, since the gated
+# branches all came 17 to 28 ps later routed than estimated.
 proc correction {name corner} {
   global routed_correction
-  if {![dict exists $routed_correction $name]} {
-    puts "clock: no routed correction for $name"
-    return 0.0
+  if {[dict exists $routed_correction $name]} {
+    return [dict get $routed_correction $name $corner]
   }
-  return [dict get $routed_correction $name $corner]
+  set module [file dirname $name]
+  set values {}
+  dict for {key entry} $routed_correction {
+    if {$module ne "." && [file dirname $key] eq $module} {
+      lappend values [dict get $entry $corner]
+    }
+  }
+  if {[llength $values]} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  puts "clock: no routed correction for $name"
+  return 0.0
 }
 
 set groups {}
 set source_lead {}
+set root_region {}
 dict for {region members} $regions {
+  dict set root_region $root_net($region) $region
   set input [[$block_db findInst clkbuf_$region] findITerm A]
   set lead [dict create SS [dict get $routed_leads $region] FF [expr {0.6 * [dict get $routed_leads $region]}]]
   dict set source_lead $root_net($region) $lead
   dict set groups $region [list $input [$input getNet] [list source_arrival $root_net($region)] {SS 0.0 FF 0.0} $lead]
 }
+# A gate hangs from its region's source on the trunk, ahead of the region's root buffer and delay chain, with
+# a chain of its own. Hung behind the region's root (r11 to r19's first tree), a gate and its tree came on top
+# of the region's chain, and since the balance only adds delay, the gated branches stood 30 to 67 ps after the
+# spine's mean at global route in r19, the pointing queue's port registers among them. The gates of a region
+# share a feed buffer beside its root, so that the trunk's wide wires stay on the axis: hung from the trunk's
+# tap itself, they drew its wide wires out to every gate, and global route overflowed after the repairs.
+set gate_feed {}
 foreach gate $gates {
-  set source [clock_source [$gate findITerm CLK]]
-  if {![dict exists $source_lead $source]} {
+  set root [clock_source [$gate findITerm CLK]]
+  if {![dict exists $root_region $root]} {
     continue
   }
+  set region [dict get $root_region $root]
+  if {![dict exists $gate_feed $region]} {
+    lassign [[[$block_db findInst clkbuf_$region] findITerm A] getAvgXY] found feed_x feed_y
+    dict set gate_feed $region [new_buffer $big clkbuf_gates_$region [expr {$feed_x + 4 * $dbu}] $feed_y \
+      [lindex [dict get $groups $region] 1]]
+  }
+  set source [dict get $gate_feed $region]
   set input [$gate findITerm CLK]
   $input disconnect
   $input connect $source
   set gated [[$gate findITerm GCLK] getNet]
-  dict set source_lead $gated [dict get $source_lead $source]
-  dict set groups [$gate getName] [list $input $source [list source_arrival $gated] {SS 0.0 FF 0.0} [dict get $source_lead $source]]
+  dict set source_lead $gated [dict get $source_lead $root]
+  dict set groups [$gate getName] [list $input $source [list source_arrival $gated] {SS 0.0 FF 0.0} [dict get $source_lead $root]]
 }
 foreach partition $partitions {
   set name [$partition getName]
@@ -373,8 +401,8 @@ proc hang {name stages} {
 # Each group gets whole delay buffers, as many as leave the smallest miss, with the delay of a buffer learnt
 # from the groups that changed. The register groups are balanced at the slow corner, where setup is decided,
 # since their delay buffers scale alike between corners. Their common arrival is the latest that every group
-# can reach, partitions included. The gates hang from their regions' roots, so they follow once the regions
-# stand still, and the partitions go last, to the spine registers' mean at both corners.
+# can reach, partitions included. The gates follow the regions, and the partitions go last, to the spine
+# registers' mean at both corners.
 proc balance {names corners} {
   global arrivals wanted step stages
   for {set round 0} {$round < 5} {incr round} {

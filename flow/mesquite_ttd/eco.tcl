@@ -135,7 +135,10 @@ switch $step {
     # Here every signal wire goes, and the whole block is routed again along the new guides.
     extract_routed eco_route
     repair
-    global_route -end_incremental
+    # Every wire is routed again below, so the guides come from a whole new global route (an incremental one
+    # can leave a cell over its capacity; see the global-route stage)
+    global_route -end_incremental -allow_congestion
+    global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
     set count 0
     foreach net [[ord::get_db_block] getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

@@ -341,10 +341,19 @@ foreach inst [$block_db getInsts] {
     lappend mid_registers $inst
   }
 }
+# The station's registers spread along the axis over 60 um, bit by bit in name order: gathered in one spot
+# (r19's first try, 692 registers in about 10 um of the spine) the wires turning into them overflowed the
+# horizontal layers there, and global route failed at the clock tree stage.
+set mid_span 60.0
+set count [llength $mid_registers]
+set index 0
 foreach register [lsort -dictionary $mid_registers] {
-  place_register $register [expr {round($spine_axis * $dbu)}] $mid_y
+  set y [expr {round($mid_y + ($index + 0.5 - $count / 2.0) * $mid_span * $dbu / $count)}]
+  place_register $register [expr {round($spine_axis * $dbu)}] $y
+  incr index
 }
-puts "floorplan: [llength $mid_registers] mid-spine station registers placed at [format %.1f [expr {double($mid_y) / $dbu}]] um"
+puts [format "floorplan: %d mid-spine station registers placed along %.1f um of the axis around %.1f um" \
+  $count $mid_span [expr {double($mid_y) / $dbu}]]
 
 # LANDING REGISTERS
 # The returning row sums and configuration responses land at the foot of the spine

@@ -44,14 +44,18 @@ repair_timing -setup -setup_margin $grt_setup_margin
 # Judged straight after them, hold repair saw 891 endpoints failing, gave up without a buffer (RSZ-0064),
 # and left 219.
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 refresh_constraints
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -setup_margin $grt_setup_margin -max_buffer_percent $hold_max_buffer_percent
 estimate_parasitics -global_routing
 cap_slvt $slvt_share $slvt_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+# An incremental route can leave a few cells over their capacity (r19: one cell beside the trunk's down branch,
+# by one track, where the first route had found room), so the stage ends on a whole new global route, which must
+# end without overflow like the first
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repair.rpt -verbose
 check_placement -verbose
 
 # REPORTS
