@@ -295,8 +295,8 @@ dict for {region members} $regions {
 # a chain of its own. Hung behind the region's root (r11 to r19's first tree), a gate and its tree came on top
 # of the region's chain, and since the balance only adds delay, the gated branches stood 30 to 67 ps after the
 # spine's mean at global route in r19, the pointing queue's port registers among them. The gates of a region
-# share a feed buffer beside its root, so that the trunk's wide wires stay on the axis: hung from the trunk's
-# tap itself, they drew its wide wires out to every gate, and global route overflowed after the repairs.
+# share a feed buffer beside its root, so that the trunk's wide wires stay on the axis and do not run out to
+# every gate.
 set gate_feed {}
 foreach gate $gates {
   set root [clock_source [$gate findITerm CLK]]

@@ -136,7 +136,7 @@ switch $step {
     extract_routed eco_route
     repair
     # Every wire is routed again below, so the guides come from a whole new global route (an incremental one
-    # can leave a cell over its capacity; see the global-route stage)
+    # stopped with congestion at the global-route stage of r19c)
     global_route -end_incremental -allow_congestion
     global_route -congestion_iterations 50 -congestion_report_file $out/reports/eco_congestion.rpt
     set count 0

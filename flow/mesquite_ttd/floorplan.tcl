@@ -341,9 +341,9 @@ foreach inst [$block_db getInsts] {
     lappend mid_registers $inst
   }
 }
-# The station's registers spread along the axis over 60 um, bit by bit in name order: gathered in one spot
-# (r19's first try, 692 registers in about 10 um of the spine) the wires turning into them overflowed the
-# horizontal layers there, and global route failed at the clock tree stage.
+# The station's registers spread along the axis over 60 um, bit by bit in name order. Gathered in one spot
+# (r19's first try, 692 registers in about 10 um of the spine), the global route of the clock-tree stage stopped
+# with congestion (GRT-0116), where the placed top had routed without overflow; spread (r19b), it ended clean.
 set mid_span 60.0
 set count [llength $mid_registers]
 set index 0

@@ -52,9 +52,9 @@ estimate_parasitics -global_routing
 cap_slvt $slvt_share $slvt_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
-# An incremental route can leave a few cells over their capacity (r19: one cell beside the trunk's down branch,
-# by one track, where the first route had found room), so the stage ends on a whole new global route, which must
-# end without overflow like the first
+# On r19c's tree the incremental route after the repairs stopped with congestion (GRT-0116) twice, where the
+# stage's first whole route had ended without overflow, so the stage ends on a whole new global route, which
+# must end without overflow like the first
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repair.rpt -verbose
 check_placement -verbose
 
