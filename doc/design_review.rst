@@ -254,7 +254,9 @@ by a review of the plan.
        M5.W.3): 30 and 2 shapes on the spine axis in r15.
      - blocks sign-off
      - The trunk's NDR takes three times the width (commit a2e426d).
-     - Sign-off's DRC on r17, not run yet
+     - Sign-off's DRC on r17 (``--only drc``): M5.W.3 passes, and every
+       M4.W.3 marker lies within 20 um of the die's west or east edge, on the
+       partitions' SRAM vias, none on the spine axis
    * - F2
      - The flow read its SDC before any parasitics, so the port budgets'
        reference register was chosen on other wires, and the flow read hold
