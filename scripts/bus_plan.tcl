@@ -12,8 +12,11 @@ proc fail {message} {
 # Each hop starts at register outputs or partition output pins and ends at the
 # first register, partition pin or logic cell that is not a buffer or inverter.
 set hops {
-  Samples {S0 to S1}
+  Samples {S0 to mid-spine}
     {^u_spine/u_smp_fanout/band_samples\[}
+    {^u_spine/u_smp_fanout/mid_samples\[}
+  Samples {mid-spine to S1}
+    {^u_spine/u_smp_fanout/mid_samples\[}
     {^u_spine/u_smp_fanout/row_samples\[}
   Samples {S1 to partition}
     {^u_spine/u_smp_fanout/row_samples\[}
@@ -21,11 +24,17 @@ set hops {
   {Partial sums} {partition to row adder}
     {^u_part[0-7]/pbeam_[iq]\[}
     {^u_spine/u_beam_sum/}
-  {Partial sums} {row to south band}
+  {Partial sums} {row to mid-spine}
     {^u_spine/u_beam_sum/row_sum_[iq]\[}
+    {^u_spine/u_beam_sum/mid_row_[iq]\[}
+  {Partial sums} {mid-spine to south band}
+    {^u_spine/u_beam_sum/mid_row_[iq]\[}
     {^u_spine/u_beam_sum/band_row_[iq]\[}
-  {Update broadcast} {south band to row}
+  {Update broadcast} {south band to mid-spine}
     {^u_spine/u_pnt_ctrl/pt_(data\[|valid|apply)}
+    {^u_spine/u_part_bus/mid_pt_}
+  {Update broadcast} {mid-spine to row}
+    {^u_spine/u_part_bus/mid_pt_}
     {^u_spine/u_part_bus/g_row\[[0-3]\]\.station_pt_}
   {Update broadcast} {row to partition}
     {^u_spine/u_part_bus/g_row\[[0-3]\]\.station_pt_}

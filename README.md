@@ -23,11 +23,10 @@ DRC, LVS, equivalence, crossings, gate-level runs and IR drop are included
 (runs/r14_budgets_and_mid_station.rst, runs/r16_routed_clock_targets.rst,
 runs/signoff.csv).
 
-The top `mesquite_ttd` is not signed off. Its best layout is r15 (flow of
-f31d4aa on r14's views), whose whole run of `signoff run
-signoff/mesquite_ttd.toml --record` gives SIGNOFF FAIL (23 checks passed;
-runs/signoff.csv holds its figures). These items are open (signoff/pending,
-runs/r16_routed_clock_targets.rst):
+The top `mesquite_ttd` is not signed off. Its last recorded run is on r15
+(flow of f31d4aa on r14's views): `signoff run signoff/mesquite_ttd.toml
+--record` gives SIGNOFF FAIL (23 checks passed; runs/signoff.csv holds its
+figures). r15's open items (signoff/pending, runs/r16_routed_clock_targets.rst):
 
 - slack: setup -2.6 ps at SS on a partial sum from row 3 back to the band;
   hold -4.2 ps at SS on one scan input and -6.7 ps at FF on 30 pointing
@@ -35,18 +34,19 @@ runs/r16_routed_clock_targets.rst):
 - electrical: 10 repeater inputs on the samples hop north over the 320 ps
   slew limit at SS (worst 444 ps), left by the ECO's full route;
 - clocks: port skew 51.4 ps at SS against 44.4 ps;
-- drc: M4.W.3 and M5.W.3 on r15's clock trunk, whose wires have twice the
-  minimum width, an even multiple that the kit's deck forbids (the deck's
-  marker database holds 30 distinct M4.W.3 shapes and 2 M5.W.3 shapes on the
-  spine axis). This is the design's fault; the flow gives the
-  trunk three times the width from r17 on;
+- drc: M4.W.3 and M5.W.3 on r15's clock trunk, whose wires had twice the
+  minimum width, an even multiple that the kit's deck forbids. This was the
+  design's fault; the flow gives the trunk three times the width from r17 on,
+  and r17's DRC, run alone, passes M5.W.3 and has no M4.W.3 marker on the
+  spine axis (runs/r19_mid_spine_station.rst);
 - drc: M4.W.3 on the M4 of the partitions' vias onto their SRAMs' supply
-  pins (2,622 markers in r11; 2,640 in r15 with the trunk's). This item is the command's (a `tool:` row): the top's
-  DRC draws the SRAMs inside the partition's GDS as nothing, while the
-  partition's own run draws them as their LEF pins, and every such via lies
-  within a pin. The project's scripts/check_macro_vias.py stands in and
-  passes on r14 (1,104 vias within the pins); it is seen to fail on a via
-  moved 48 nm off its pin (`make own-checks-fault`);
+  pins (2,622 markers in r11; 2,616 in r17, tried again with signoff 1.6d).
+  This item is the command's (a `tool:` row): the top's DRC draws the SRAMs
+  inside the partition's GDS as nothing, while the partition's own run draws
+  them as their LEF pins, and every such via lies within a pin. The project's
+  scripts/check_macro_vias.py stands in and passes on r14 (1,104 vias within
+  the pins); it is seen to fail on a via moved 48 nm off its pin (`make
+  own-checks-fault`);
 - power, ir and levels did not run in r15's record: the partition's own
   sign-off run, started beside it, emptied the folder whose report the top
   reads. Run alone afterwards on the same layout (`--only
@@ -54,38 +54,29 @@ runs/r16_routed_clock_targets.rst):
   partition's, scripts/ir_split.py finds 2.37% and 2.29% against 2.5%);
 - flat timing of both routed levels repeats the slack items, and
   scripts/port_budgets.tcl finds one sample input of `u_part1` 12.4 ps before
-  the partition's clock at FF against 10 ps. The partition's scan ports meet
-  the shift budget of 3.0 ns in all eight instances (r15, run again with it).
+  the partition's clock at FF against 10 ps.
 
-Two attempts on the row 3 hops have not closed them. r15 balanced the
-clock groups on global-route estimates; r16 (flow of f6e74c8 and ee7b751)
-aimed each group at its routed arrival, from r15's measured difference, and
-read the SDC again after each estimate (on r15's database that gives
-sign-off's hold reading, where the flow's had been 10 ps better). The band
-and row 1 came where they were aimed, but rows 2 and 3 came 17 and 34 ps later than aimed and the routed hop's repeaters 32 ps
-slower than r15's, so the routed top missed setup by 34.6 ps before its ECO;
-its ECO's local route was stopped and r16 was not finished. r17 (flow of
-39ebb0a) repeats r16's clock targets with the trunk at three times the
-width: routed, it missed setup by 29.8 ps on the same hop before its ECO
-(rows 2 and 3 again came later than aimed, by 24 and 48 ps), and after the
-ECO's new route of every wire -13.5 ps on the samples north, with 22 slews
-over 320 ps: that route moved row 3's clock 38 ps toward the band. The
-routed clock moves by as much as the hops' slack from one route to the next,
-so its trunk needs wires that stay put. r18 (flow of cdc2b91) feeds the trunk above the
-band, so that the band and row 3 part higher and row 3 follows the band
-without a long delay chain; judged at the clock-tree stage on a global-route
-estimate, the two row 3 hops keep 20.8 ps more between them than r17's and
-the derates cost the worst path 54.1 ps against 64.3 ps. r18 was not routed. What limits the hops: the band and row 3 share only the first trunk
-stage, so the 5% derates cost about 60 ps of a hop of about 680 ps, and two
-routes of the same hop differ by as much as its slack. Next: draw the trunk's and the region roots' wires as fixed wires before
-the signals are routed, route r18 with its split between the two hops set
-from the routed arrivals, or a station for
-the partial sums at mid-spine, which the specification allows once a hop
-fails and which adds one cycle to every lane.
+Three attempts on the hops between the band and row 3 through the clock alone
+did not close them (runs/r16_routed_clock_targets.rst): r15 balanced the clock
+groups on global-route estimates, r16 and r17 aimed each group at its routed
+arrival, and r18 fed the trunk above the band. Every routed top missed one of
+the two hops of about 680 ps at SS (-2.6 ps after r15's ECO, -34.6 ps before
+r16's, -29.8 ps before r17's and -13.5 ps after it), and two routes of the same
+hop differed by as much as its slack. As the architecture provides when the
+longest hop misses, the samples and the partial sums now pass a station at
+mid-spine, with the update broadcast and the partitions' resets (commit
+5763b2b): the latency is 25 cycles on every lane, and every hop is at most half
+the spine. r19c, the top built with that station (flow of b72ac3e), passes
+global route with 0 overflow, setup +29.2 ps on the cascade inputs and hold
+-7.9 ps on 16 pointing inputs; on a fresh global route the hop from the band
+to the station keeps +110.8 ps and the partial sums from row 3 +367.8 ps
+(runs/r19_mid_spine_station.rst). r19c is being routed; it has no sign-off run
+yet.
 
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
 `make own-checks-fault`): the floorplan, scan, SLVT and utilization checks
-pass at both levels, the latency is 23 cycles on all 32 lanes, the scan
+pass at both levels, the latency was 23 cycles on all 32 lanes (25 since the
+mid-spine station, by the bench at 5763b2b), the scan
 shift simulation passes through all six chains of the partition's final
 netlist and all 52 of the top's, and check_macro_vias passes; flat timing and
 port_budgets.tcl fail as listed above. CI runs at every landing: the model's
@@ -94,8 +85,9 @@ lock,design,bench,coverage,mutants` at both levels, the partition's flow
 through placement with the floorplan check, `signoff run --early` at both
 levels and the four-state check.
 
-The RTL is frozen at fa588d3, with one change since, the configuration bus's
-mid-spine station (doc/specification.rst, RTL freeze).
+The RTL is frozen at fa588d3, with two changes since: the configuration bus's
+mid-spine station, and the mid-spine station of the samples, partial sums,
+update broadcast and resets (doc/specification.rst, RTL freeze).
 
 Figures of `ttd_part` are sign-off's on r14 (runs/signoff.csv, recorded at
 commit 58177a3 and again at 36cf33c with equal figures); figures of
@@ -114,7 +106,7 @@ commit 58177a3 and again at 36cf33c with equal figures); figures of
 | Clock slew at TT | 60 ps | partition 32.4 ps | r14 |
 | Data slew | 320 ps | partition passes; top 444 ps on 10 pins | r14, r15 |
 | Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` |
-| Latency at zero delay | at most 28 cycles | 23 cycles on every lane | bench `test=impulse`, `test=workload`, scripts/lane_latency.py |
+| Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` at 5763b2b, scripts/lane_latency.py |
 | Latency spread over 32 lanes | 0 | 0 | same |
 | Mutants caught | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 18/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | pass at both levels | `signoff --only coverage` |
