@@ -1,0 +1,89 @@
+r20: both levels built again from committed files
+================================================
+
+The machine that held r19c's build folder was replaced before r19c's ECO
+round ended, and the folder went with it. r20 builds both levels again from
+an empty build folder with the files of commit 8f067a4 (the flow of b72ac3e;
+the later commits changed comments and documents only), at 8 threads.
+
+How it was run
+--------------
+
+- The top was started at once on the partition's committed views
+  (views/ttd_part/), which equal the views rebuilt from r14's layout
+  (runs/r14_budgets_and_mid_station.rst), with ``make -f flow/lib/block.mk
+  BLOCK=mesquite_ttd final``. The partition was built beside it in a work
+  tree of its own (``make ttd_part-views ttd_part-gds``), so that its new
+  views could not change the files that the top's stages were reading.
+- The partition's ECO route and the top's ECO route ran at the same time and
+  needed about 25 GB each of the machine's 47 GB. The kernel stopped the
+  partition's (``Out of memory: Killed process ... openroad.bin ...
+  anon-rss:24848328kB``) in its first iteration; it was started again from
+  its saved routed database once the top's route had ended. Two detailed
+  routes must not run side by side on this machine.
+
+This machine ran the stages in about a third of the earlier time: the top
+from synthesis to the end of detailed route in 65 minutes, its detailed
+route in 51 minutes, the partition to its routed
+database in 57 minutes.
+
+The top (``mesquite_ttd``)
+--------------------------
+
+The same flow gave figures close to r19c's but not equal to them (the
+machine and the partition's views are the only inputs that changed, and the
+views are the same files), so r20 is a run of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - r19c
+     - r20
+   * - global route (flow's estimate)
+     - setup +29.2 ps, hold -7.9 ps on 16 endpoints, 19,079 cells, 0
+       overflow
+     - setup +27.8 ps, hold -20.4 ps on 21 endpoints, 19,274 cells, 0
+       overflow; the hold repair found 39 endpoints, inserted 9 buffers and
+       stopped with RSZ-0064
+   * - detailed route
+     - 3 violations at the router's last iteration
+     - 3 violations at the router's last iteration, 586,590 um of wire
+   * - routed, the ECO's own extraction
+     - setup +22.7 ps, hold -23.3 ps, 6 slew misses (worst 409.5 ps)
+     - setup +16.7 ps, hold -26.2 ps, 13 slew misses (worst 428.3 ps)
+
+The global-route stage's port register offset reads 63.5 ps at SS and
+45.4 ps at FF, at ``u_spine/u_ring_cdc/u_request_sync/q`` (an estimate;
+sign-off's port skew is measured on the routed layout).
+
+The routed top's slew misses, from the ECO's extraction (ps, limit 320):
+
+.. code-block:: text
+
+   wire5522/A                                        428.27
+   wire5531/A                                        392.27
+   u_spine/u_smp_fanout/row_samples[104]$_DFF_P_/D   379.55
+   u_spine/u_smp_fanout/_1791_/Y                     371.27
+   u_spine/u_smp_fanout/wire2711/A                   355.55
+   u_spine/u_smp_fanout/wire2623/A                   349.75
+   u_spine/u_smp_fanout/wire2822/A                   341.01
+   wire5507/A                                        330.81
+   u_spine/u_smp_fanout/wire2868/A                   327.46
+   u_spine/u_smp_fanout/wire4059/A                   327.11
+   wire5517/A                                        326.34
+   wire5587/A                                        324.99
+   u_spine/u_smp_fanout/wire2683/A                   321.20
+
+Every one is on the samples' path out of the band (``u_smp_fanout`` and the
+repeaters of the band's sample wires); the global-route stage had repaired
+slew with 20% to spare on its estimate. The ECO's full round changed 216
+cells and routed 20,104 nets again; its result goes into this record when
+it ends.
+
+The partition (``ttd_part``)
+----------------------------
+
+Global route: setup -0.0 ps on 1 endpoint, hold +8.0 ps, 77,228 cells,
+port register offset 9.3 ps at SS. Detailed route: 0 violations. The ECO
+and the final stage were running when this record was written.

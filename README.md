@@ -70,8 +70,12 @@ the spine. r19c, the top built with that station (flow of b72ac3e), passes
 global route with 0 overflow, setup +29.2 ps on the cascade inputs and hold
 -7.9 ps on 16 pointing inputs; on a fresh global route the hop from the band
 to the station keeps +110.8 ps and the partial sums from row 3 +367.8 ps
-(runs/r19_mid_spine_station.rst). r19c is being routed; it has no sign-off run
-yet.
+(runs/r19_mid_spine_station.rst). r19c's build folder was lost with its
+machine before its ECO ended. r20 builds both levels again from an empty
+build folder with the files of commit 8f067a4 (runs/r20_rebuild.rst): the
+routed top reads setup +16.7 ps, hold -26.2 ps and 13 slew misses on the
+samples' path out of the band (worst 428 ps) before its ECO, which was
+running when this was written; r20 has no sign-off run yet.
 
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
 `make own-checks-fault`): the floorplan, scan, SLVT and utilization checks
