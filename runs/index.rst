@@ -363,6 +363,17 @@ was not reached or not measured.
      - -
      - -
    * - r20
+     - ``mesquite_ttd``
+     - 8f067a4
+     - after the ECO's full round (final stage)
+     - -25.0
+     - -46.3
+     - -36.7
+     - -
+     - -
+     - 19,479
+     - 3,248
+   * - r20
      - ``ttd_part``
      - 8f067a4
      - global route

@@ -78,8 +78,41 @@ The routed top's slew misses, from the ECO's extraction (ps, limit 320):
 Every one is on the samples' path out of the band (``u_smp_fanout`` and the
 repeaters of the band's sample wires); the global-route stage had repaired
 slew with 20% to spare on its estimate. The ECO's full round changed 216
-cells and routed 20,104 nets again; its result goes into this record when
-it ends.
+cells and routed 20,104 nets again, and left the top worse than it found it:
+
+.. code-block:: text
+
+   eco: routed: setup 16.7 ps, hold -26.2 ps, 13 slew or load misses
+   eco: 216 cells added, resized or moved
+   eco: 20104 nets routed again
+   eco: eco_round1 routed: setup -25.0 ps, hold -24.7 ps, 38 slew or load misses
+
+The final stage's report on that database: setup -25.0 ps on 4 endpoints,
+every one a hop from the band to the mid-spine station
+(``band_samples[15]`` to ``mid_samples[51]`` the worst); hold -36.7 ps on
+84 endpoints; 19,479 cells.
+
+The 38 slew misses are all on the same hops. Read on the final database,
+the repeater inputs with the worst slews are driven by BUFx2 cells that the
+ECO's repair inserted (names from ``wire9084`` up), at the band's top edge
+(y = 48.9 to 49.4 um), each driving one wire of about 50 um across and
+100 um up to the next repeater:
+
+.. code-block:: text
+
+   load pin                              slew   driver (ECO)   driver at (um)    load at (um)
+   u_spine/u_smp_fanout/wire2959/A       480.5  wire9101 BUFx2  (80.5, 49.1)   (131.3, 152.6)
+   wire5605/A                            472.0  wire9215 BUFx2  (219.1, 49.4)  (167.8, 172.3)
+   u_spine/u_smp_fanout/wire4571/A       467.9  wire9084 BUFx2  (77.5, 49.4)   (131.9, 153.9)
+   u_spine/u_smp_fanout/wire2733/A       467.1  wire9119 BUFx2  (84.5, 48.9)   (131.3, 157.1)
+
+The ECO repairs on the routed extraction (the SPEF that it reads), which
+has no parasitics for a net that the repair itself creates: a buffer that
+splits a routed wire drives its new net as if it had no wire, so the
+repair picks the weakest buffer, and the new route then gives it 100 to
+150 um of wire. That is the cause read here of the ECO's new slews and of
+its setup misses on the same hops. r15's ECO (a repeater input from 347 to
+444 ps) and r17's (22 slews after its ECO) showed the same kind of growth.
 
 The partition (``ttd_part``)
 ----------------------------
