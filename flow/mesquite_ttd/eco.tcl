@@ -133,7 +133,20 @@ switch $step {
     # The global router's new guides can differ from those that untouched wires followed, and the detailed
     # router then broke such nets and crashed (checkConnectivity on dozens of them, r08's partition ECO).
     # Here every signal wire goes, and the whole block is routed again along the new guides.
+    # The repairs read the routed extraction, which has no parasitics for a net that they create themselves: in
+    # r20 a buffer splitting a routed wire drove its new net as if it had no wire, so the repair chose BUFx2, and
+    # the new route gave those cells 100 to 150 um of wire (slews up to 480 ps, setup -25.0 ps on the band's hops
+    # to the mid-spine station). With the placement estimate as the parasitics' source, the resizer estimates
+    # every net that it creates or changes from its Steiner tree, while the untouched nets keep their extraction,
+    # read again over the estimate. The estimate comes after the extraction and the fillers' removal, whose
+    # database edits otherwise leave the estimator with nets to update, and the repairs then stop (EST-0104); the
+    # global router's estimate stopped on a net that its route on the routed top did not join (RSZ-0074).
+    remove_fillers
     extract_routed eco_route
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_route.spef
+    }
     repair
     # Every wire is routed again below, so the guides come from a whole new global route (an incremental one
     # stopped with congestion at the global-route stage of r19c)
