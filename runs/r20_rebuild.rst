@@ -120,3 +120,26 @@ The partition (``ttd_part``)
 Global route: setup -0.0 ps on 1 endpoint, hold +8.0 ps, 77,228 cells,
 port register offset 9.3 ps at SS. Detailed route: 0 violations. The ECO
 and the final stage were running when this record was written.
+
+The ECO's repair on estimated nets (r20b)
+-----------------------------------------
+
+Commit b4a2d3d gives the ECO's repairs a source of parasitics for the nets
+that they create: the placement estimate (a Steiner tree a net) is made
+after the extraction, and the routed extraction is read over it, so that
+the untouched nets keep their routed parasitics and every net that a repair
+creates or changes is estimated from its tree. Two first tries of that
+order stopped, and the flow's comments say why: the global router's
+estimate made before the extraction and the fillers' removal stopped the
+repair with ``EST-0104`` (inconsistent parasitics state), and the global
+router's estimate made after them stopped on a net that its route of the
+routed top did not join (``RSZ-0074``, ``found route to 1 pins, expected
+2``).
+
+A scratch run of the new full step up to its detailed route (on r20's
+routed database, 4 threads) repaired 177 slew misses with 158 buffers and
+11 resizes, found no setup miss, and stopped its hold repair with RSZ-0064
+on 51 endpoints. On the whole new global route's estimate that followed it
+read no slew or load miss, setup -19.6 ps and hold -90.5 ps; that estimate
+is not the routed figure, and the ECO round with this change (r20b) was
+started on r20's routed database once the partition's ECO route had ended.

@@ -74,8 +74,12 @@ to the station keeps +110.8 ps and the partial sums from row 3 +367.8 ps
 machine before its ECO ended. r20 builds both levels again from an empty
 build folder with the files of commit 8f067a4 (runs/r20_rebuild.rst): the
 routed top reads setup +16.7 ps, hold -26.2 ps and 13 slew misses on the
-samples' path out of the band (worst 428 ps) before its ECO, which was
-running when this was written; r20 has no sign-off run yet.
+samples' path out of the band (worst 428 ps) before its ECO, and setup -25.0
+ps, hold -36.7 ps and 38 slew misses on the same hops after it: the ECO's
+repair read no parasitics for the nets that it created, so it split routed
+wires with BUFx2 cells that the new route gave 100 to 150 um of wire. The
+ECO now estimates those nets (commit b4a2d3d); its round on r20 (r20b) had
+not ended when this was written. r20 has no sign-off run.
 
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
 `make own-checks-fault`): the floorplan, scan, SLVT and utilization checks
