@@ -119,7 +119,11 @@ The partition (``ttd_part``)
 
 Global route: setup -0.0 ps on 1 endpoint, hold +8.0 ps, 77,228 cells,
 port register offset 9.3 ps at SS. Detailed route: 0 violations. The ECO
-and the final stage were running when this record was written.
+changed 105 cells and routed 77,509 nets again. The final stage's report
+equals r14's: setup +21.0 ps, hold +7.1 ps, 77,333 cells, 25.4% SLVT, port
+register offset 8.9 ps at SS. Its LEF and its three timing views are
+byte-for-byte the committed ones in views/ttd_part/, so the top's stages,
+which had started on those files, stand on the rebuilt partition.
 
 The ECO's repair on estimated nets (r20b)
 -----------------------------------------
