@@ -147,3 +147,22 @@ on 51 endpoints. On the whole new global route's estimate that followed it
 read no slew or load miss, setup -19.6 ps and hold -90.5 ps; that estimate
 is not the routed figure, and the ECO round with this change (r20b) was
 started on r20's routed database once the partition's ECO route had ended.
+
+The partition's sign-off on r20
+-------------------------------
+
+``signoff run signoff/ttd_part.toml --record``, started at commit 88b637e on
+r20's partition: SIGNOFF PASS, 29 checks passed (frozen, antenna, levels,
+faults and record not applicable), DRC in 422 s, LVS in 214 s, the longest
+check (routing) 559 s, about 10 minutes in all. The figures that it wrote to
+runs/signoff.csv equal r14's, so the file is unchanged: setup +21.0 ps, hold
++7.1 ps, power 78.44 mW, die 22,416 um2, 72,272 cells synthesized.
+
+The top's ECO round r20b was killed by the kernel in its detailed route
+(``Out of memory: Killed process ... anon-rss:25988496kB``), after its first
+iteration had left 4,090 violations: the partition's sign-off, started
+beside it, took the rest of the memory. Its repair had changed 209 cells
+and its route was taking 20,087 nets again. Sign-off's layout checks and a
+top's detailed route must not run side by side on this machine either. The
+round was started again alone at 18:41 (r20c); its result is not in this
+record.

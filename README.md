@@ -17,7 +17,9 @@ Not signed off. The partition `ttd_part` is signed off: its whole run of
 `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS on the routed
 layout of r14 (rebuilt from an empty build folder at commit 58177a3, views
 equal to the committed ones), run again at commit 36cf33c with the shift-mode
-port budget of 3.0 ns, with the same figures; its release run (`signoff run
+port budget of 3.0 ns, with the same figures, and again on r20's layout,
+built from an empty build folder on a new machine and equal to r14's (started
+at commit 88b637e; runs/r20_rebuild.rst); its release run (`signoff run
 signoff/ttd_part.toml --release`) gives SIGNOFF PASS too (30 checks passed).
 DRC, LVS, equivalence, crossings, gate-level runs and IR drop are included
 (runs/r14_budgets_and_mid_station.rst, runs/r16_routed_clock_targets.rst,
@@ -78,8 +80,10 @@ samples' path out of the band (worst 428 ps) before its ECO, and setup -25.0
 ps, hold -36.7 ps and 38 slew misses on the same hops after it: the ECO's
 repair read no parasitics for the nets that it created, so it split routed
 wires with BUFx2 cells that the new route gave 100 to 150 um of wire. The
-ECO now estimates those nets (commit b4a2d3d); its round on r20 (r20b) had
-not ended when this was written. r20 has no sign-off run.
+ECO now estimates those nets (commit b4a2d3d); its round on r20 was killed
+by the kernel for lack of memory beside the partition's sign-off (r20b) and
+started again alone (r20c), whose result is not yet recorded. The top of r20
+has no sign-off run.
 
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
 `make own-checks-fault`): the floorplan, scan, SLVT and utilization checks
