@@ -166,3 +166,23 @@ and its route was taking 20,087 nets again. Sign-off's layout checks and a
 top's detailed route must not run side by side on this machine either. The
 round was started again alone at 18:41 (r20c); its result is not in this
 record.
+
+r20c: the ECO round with its own nets estimated
+-----------------------------------------------
+
+Run alone from r20's routed database with the flow of commit b4a2d3d:
+
+.. code-block:: text
+
+   eco: routed: setup 16.7 ps, hold -26.2 ps, 13 slew or load misses
+   eco: 209 cells added, resized or moved
+   eco: 20087 nets routed again
+   eco: eco_round1 routed: setup -7.9 ps, hold -25.5 ps, 3 slew or load misses
+
+Against r20's first ECO round (setup -25.0 ps, hold -24.7 ps, 38 slew
+misses) the setup on the band's hops gained 17 ps and 35 slew misses went.
+The final stage's own report on that database reads setup +11.5 ps (a reset
+path to the configuration registers), hold -37.8 ps on 87 endpoints; the
+ECO's extraction and the final stage's figures differ, and neither is
+sign-off's. The detailed route left 3 violations. r20c has no sign-off run;
+its hold misses and the 3 slews are open.

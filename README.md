@@ -82,7 +82,8 @@ repair read no parasitics for the nets that it created, so it split routed
 wires with BUFx2 cells that the new route gave 100 to 150 um of wire. The
 ECO now estimates those nets (commit b4a2d3d); its round on r20 was killed
 by the kernel for lack of memory beside the partition's sign-off (r20b) and
-started again alone (r20c), whose result is not yet recorded. The top of r20
+started again alone (r20c): setup -7.9 ps, hold -25.5 ps and 3 slew misses
+from the ECO's extraction, against -25.0 ps, -24.7 ps and 38 before the change. The top of r20
 has no sign-off run.
 
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
