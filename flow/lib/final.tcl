@@ -16,6 +16,15 @@ write_spef $out/final.spef
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
+# The port budgets count from the register whose clock arrival is nearest the mean when the SDC is read, so it
+# is read again over the extraction, as sign-off reads it (r20c's report, from the SDC read before: hold -37.8 ps
+# on 87 endpoints, where the ECO's reading of the same layout gave -25.5 ps). The SPEF is read once more so that
+# the outputs' load counts.
+read_constraints
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
 
 # REPORTS
 stage_report final

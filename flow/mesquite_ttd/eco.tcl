@@ -1,6 +1,10 @@
 # The top's ECO on its routed database. Each step runs in a session of its own (ECO_STEP):
 #   check (route.odb): extract; if nothing misses, route.odb stands as eco.odb
+#   patch (route.odb): the same repairs, and only the wires of the nets that they touched routed again
+#         (eco_patch.odb)
 #   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
+# The patch goes first. If it misses nothing it stands; otherwise the full round runs too, and of the two the
+# one whose worse slack, less 10 ps for each slew or load miss, is higher stands.
 # r16 tried a first round that routed again only the nets of the changed cells: the detailed router took on
 # the whole block all the same, and had 588,468 violations at 80% of its first pass after 32 minutes, where
 # a full route has about 2,000. It was stopped, and the full round stands alone.
@@ -83,8 +87,69 @@ proc repair {} {
   repair_timing -setup -setup_margin 0
   set_clock_uncertainty -hold $partition_hold_uncertainty $partition_clock_pins
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  mend_hold $hold_margin
   unset_clock_uncertainty -hold $partition_clock_pins
   return [legalize_changed $before]
+}
+
+# Hold repair leaves endpoints behind in every round (RSZ-0064): on r20's routed top 20 to 90 of them, most on
+# the pointing inputs (pnt_data to pnt_ctrl's queue, whose registers are clocked about 47 ps after the ports'
+# reference) at -25 ps. Each endpoint that still misses gets a cell of its own ahead of its pin, the one of least
+# delay that meets its hold, and none whose delay would leave the pin's setup slack under zero. Ports and
+# endpoints that no cell can mend are listed.
+set mend_cells {BUFx2_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+proc mend_hold {margin} {
+  global mend_cells
+  # The detailed placer's grid, which placing a new cell reads, is built by its first run
+  detailed_placement
+  set count 0
+  for {set round 1} {$round <= 3} {incr round} {
+    # Endpoints are named first: a path's properties are not read again once the timing changes
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      lappend ends [get_full_name [$path_end pin]]
+    }
+    if {![llength $ends]} {
+      break
+    }
+    set mended 0
+    foreach name $ends {
+      set pins [get_pins -quiet $name]
+      if {![llength $pins]} {
+        puts "eco: hold at port $name left"
+        continue
+      }
+      set pin [lindex $pins 0]
+      if {[get_property $pin slack_min] >= $margin} {
+        continue
+      }
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set buffer hold_mend_${count}_
+      insert_buffer -buffer_cell [lindex $mend_cells 0] -load_pins [list $name] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $buffer -net_name ${buffer}net
+      set cell [get_cells -quiet ${buffer}*]
+      set kept [lindex $mend_cells 0]
+      foreach master [lrange $mend_cells 1 end] {
+        if {[get_property $pin slack_min] >= $margin} {
+          break
+        }
+        replace_cell $cell $master
+        if {[get_property $pin slack_max] < 0} {
+          replace_cell $cell $kept
+          break
+        }
+        set kept $master
+      }
+      incr count
+      incr mended
+    }
+    puts "eco: hold round $round: [llength $ends] endpoints under the margin, $mended cells added"
+    if {!$mended} {
+      break
+    }
+  }
+  puts "eco: $count hold cells added by endpoint, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
 # Filled and written, then extracted as routed; the misses go to a file beside the database
@@ -101,17 +166,61 @@ proc finish {name} {
   close $file
 }
 
-# A step in a session of its own; it succeeds when it writes its database
-proc run_step {step odb} {
+# A round's figure for choosing between rounds: its worse slack, less 10 ps for each slew or load miss
+proc score {round} {
+  global out
+  set file [open $out/$round.misses]
+  lassign [read $file] setup hold electrical
+  close $file
+  return [expr {min($setup, $hold) - 10.0 * $electrical}]
+}
+
+# A step in a session of its own; it succeeds when it writes its database within its time
+proc run_step {step odb limit} {
   global out
   file delete -force $out/$odb.odb $out/$odb.misses
-  set code [catch {exec env ECO_STEP=$step openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    -log $out/logs/eco_$step.log flow/mesquite_ttd/eco.tcl >@ stdout 2>@ stderr} message]
+  set code [catch {exec timeout $limit env ECO_STEP=$step openroad -no_init -no_splash -exit \
+    -threads $::env(NUM_CORES) -log $out/logs/eco_$step.log flow/mesquite_ttd/eco.tcl >@ stdout 2>@ stderr} message]
   if {$code || ![file exists $out/$odb.misses]} {
     puts "eco: step $step not kept: $message"
     return 0
   }
   return 1
+}
+
+# Signal nets and the pins that each joins, to find the nets whose pins a repair changed
+proc net_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+# The patch goes first, and the full round only if the patch misses something. The patch is given 40 minutes:
+# r16's attempt at one had the detailed router take on the whole block.
+proc choose_round {} {
+  global out
+  set rounds {}
+  if {[run_step patch eco_patch 2400]} {
+    lappend rounds eco_patch
+  }
+  if {!([llength $rounds] && [score eco_patch] >= 0) && [run_step full eco_round1 7200]} {
+    lappend rounds eco_round1
+  }
+  if {![llength $rounds]} {
+    error "eco: no repair round ended"
+  }
+  set best [lindex [lsort -real -decreasing -index 1 [lmap round $rounds {list $round [score $round]}]] 0 0]
+  puts "eco: $best stands"
+  file copy -force $out/$best.odb $out/eco.odb
 }
 
 switch $step {
@@ -123,11 +232,42 @@ switch $step {
     if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
       write_db $out/eco.odb
     } else {
-      if {![run_step full eco_round1]} {
-        error "eco: the repair round did not end"
-      }
-      file copy -force $out/eco_round1.odb $out/eco.odb
+      choose_round
     }
+  }
+  patch {
+    # As the full round below, but only the nets whose pins the repairs changed, and those of the cells that
+    # they added, resized or moved, lose their wires, and the global router routes only those again
+    remove_fillers
+    extract_routed eco_route
+    estimate_parasitics -placement
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_route.spef
+    }
+    set before [net_pins]
+    set nets {}
+    foreach inst [repair] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name pins} [net_pins] {
+      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+        dict set nets $name [[ord::get_db_block] findNet $name]
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict size $nets] nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $out/reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
+    finish eco_patch
   }
   full {
     # The global router's new guides can differ from those that untouched wires followed, and the detailed
