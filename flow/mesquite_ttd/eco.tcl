@@ -3,11 +3,11 @@
 #   patch (route.odb): the same repairs, and only the wires of the nets that they touched routed again
 #         (eco_patch.odb)
 #   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
-# The patch goes first. If it misses nothing it stands; otherwise the full round runs too, and of the two the
-# one whose worse slack, less 10 ps for each slew or load miss, is higher stands.
+# The patch goes first, and the full round runs only if the patch does not end.
 # r16 tried a first round that routed again only the nets of the changed cells: the detailed router took on
 # the whole block all the same, and had 588,468 violations at 80% of its first pass after 32 minutes, where
-# a full route has about 2,000. It was stopped, and the full round stands alone.
+# a full route has about 2,000, and was stopped. The patch is that attempt again, with the nets whose pins the
+# repairs changed (those of a removed buffer too) routed again as well, under a time limit.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
 set input route
 source flow/lib/open.tcl
@@ -166,15 +166,6 @@ proc finish {name} {
   close $file
 }
 
-# A round's figure for choosing between rounds: its worse slack, less 10 ps for each slew or load miss
-proc score {round} {
-  global out
-  set file [open $out/$round.misses]
-  lassign [read $file] setup hold electrical
-  close $file
-  return [expr {min($setup, $hold) - 10.0 * $electrical}]
-}
-
 # A step in a session of its own; it succeeds when it writes its database within its time
 proc run_step {step odb limit} {
   global out
@@ -204,23 +195,21 @@ proc net_pins {} {
   return $nets
 }
 
-# The patch goes first, and the full round only if the patch misses something. The patch is given 40 minutes:
-# r16's attempt at one had the detailed router take on the whole block.
+# The patch goes first, and the full round only if the patch does not end. The full round is not run after a
+# patch that ends with misses: on r20 it took setup from +16.7 ps to -7.9 ps (r20c), since every wire of the
+# top, the clock's included, is routed anew. The patch is given 40 minutes: r16's attempt at one had the
+# detailed router take on the whole block.
 proc choose_round {} {
   global out
-  set rounds {}
   if {[run_step patch eco_patch 2400]} {
-    lappend rounds eco_patch
-  }
-  if {!([llength $rounds] && [score eco_patch] >= 0) && [run_step full eco_round1 7200]} {
-    lappend rounds eco_round1
-  }
-  if {![llength $rounds]} {
+    set round eco_patch
+  } elseif {[run_step full eco_round1 7200]} {
+    set round eco_round1
+  } else {
     error "eco: no repair round ended"
   }
-  set best [lindex [lsort -real -decreasing -index 1 [lmap round $rounds {list $round [score $round]}]] 0 0]
-  puts "eco: $best stands"
-  file copy -force $out/$best.odb $out/eco.odb
+  puts "eco: $round stands"
+  file copy -force $out/$round.odb $out/eco.odb
 }
 
 switch $step {
