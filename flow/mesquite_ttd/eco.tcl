@@ -1,13 +1,11 @@
 # The top's ECO on its routed database. Each step runs in a session of its own (ECO_STEP):
 #   check (route.odb): extract; if nothing misses, route.odb stands as eco.odb
-#   patch (route.odb): the same repairs, and only the wires of the nets that they touched routed again
-#         (eco_patch.odb)
 #   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
-# The patch goes first, and the full round runs only if the patch does not end.
-# r16 tried a first round that routed again only the nets of the changed cells: the detailed router took on
-# the whole block all the same, and had 588,468 violations at 80% of its first pass after 32 minutes, where
-# a full route has about 2,000, and was stopped. The patch is that attempt again, with the nets whose pins the
-# repairs changed (those of a removed buffer too) routed again as well, under a time limit.
+# A round that routes again only the nets of the changed cells has failed three times: in r08 (the partition's
+# ECO; the router stopped with checkConnectivity on dozens of nets), in r16 (588,468 violations at 80% of the
+# router's first pass after 32 minutes, where a full route has about 2,000; stopped) and in r21, with the nets
+# whose pins changed routed again as well (1,025 nets given; 860,827 violations after the first pass, then the
+# router stopped with checkConnectivity on 1,463 nets). The detailed router takes on the whole routed block.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
 set input route
 source flow/lib/open.tcl
@@ -166,7 +164,8 @@ proc finish {name} {
   close $file
 }
 
-# A step in a session of its own; it succeeds when it writes its database within its time
+# A step in a session of its own; it succeeds when it writes its database within its time (the full round's
+# route took 1 h 14 min on r21's machine)
 proc run_step {step odb limit} {
   global out
   file delete -force $out/$odb.odb $out/$odb.misses
@@ -179,39 +178,6 @@ proc run_step {step odb limit} {
   return 1
 }
 
-# Signal nets and the pins that each joins, to find the nets whose pins a repair changed
-proc net_pins {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
-}
-
-# The patch goes first, and the full round only if the patch does not end. The full round is not run after a
-# patch that ends with misses: on r20 it took setup from +16.7 ps to -7.9 ps (r20c), since every wire of the
-# top, the clock's included, is routed anew. The patch is given 40 minutes: r16's attempt at one had the
-# detailed router take on the whole block.
-proc choose_round {} {
-  global out
-  if {[run_step patch eco_patch 2400]} {
-    set round eco_patch
-  } elseif {[run_step full eco_round1 7200]} {
-    set round eco_round1
-  } else {
-    error "eco: no repair round ended"
-  }
-  puts "eco: $round stands"
-  file copy -force $out/$round.odb $out/eco.odb
-}
-
 switch $step {
   check {
     extract_routed eco_route
@@ -221,42 +187,11 @@ switch $step {
     if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
       write_db $out/eco.odb
     } else {
-      choose_round
-    }
-  }
-  patch {
-    # As the full round below, but only the nets whose pins the repairs changed, and those of the cells that
-    # they added, resized or moved, lose their wires, and the global router routes only those again
-    remove_fillers
-    extract_routed eco_route
-    estimate_parasitics -placement
-    foreach corner $corners {
-      read_spef -corner $corner $out/eco_route.spef
-    }
-    set before [net_pins]
-    set nets {}
-    foreach inst [repair] {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          dict set nets [$net getName] $net
-        }
+      if {![run_step full eco_round1 7200]} {
+        error "eco: the repair round did not end"
       }
+      file copy -force $out/eco_round1.odb $out/eco.odb
     }
-    dict for {name pins} [net_pins] {
-      if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        dict set nets $name [[ord::get_db_block] findNet $name]
-      }
-    }
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: [dict size $nets] nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $out/reports/eco_patch_drc.rpt -droute_end_iter 64 -verbose 1
-    finish eco_patch
   }
   full {
     # The global router's new guides can differ from those that untouched wires followed, and the detailed
