@@ -86,6 +86,21 @@ started again alone (r20c): setup -7.9 ps, hold -25.5 ps and 3 slew misses
 from the ECO's extraction, against -25.0 ps, -24.7 ps and 38 before the change. The top of r20
 has no sign-off run.
 
+r21 (runs/r21_hold_patch.rst) builds both levels again from an empty build
+folder on another new machine (files of d3bf9f7; final stages and the top's
+ECO from fe9f88e on). The partition equals r14's and r20's again (setup +21.0
+ps, hold +7.1 ps, views byte-for-byte the committed ones). The top routes
+with 0 violations and reads setup +24.1 ps, hold -33.5 ps and 14 slew misses
+(worst 419 ps, again on the samples' path out of the band) before its ECO.
+The ECO's hold repair (`repair_timing -hold`) stops with RSZ-0064 and no
+buffer on such a top, so the ECO now gives each endpoint still under the
+margin one delay cell of its own (commit fe9f88e; 52 endpoints to +4.1 ps on
+the ECO's estimate). A patch round that routed again only the 1,025 nets
+that the repairs touched failed as in r08 and r16 (860,827 violations after
+the router's first pass, then checkConnectivity on 1,463 nets), and was
+taken out (commit 8bada8d). The full round with the new hold step did not
+run in this session, so r21 has no final top and no top sign-off.
+
 Own checks on r14 and r15 (`make own-checks`; each seen to fail with
 `make own-checks-fault`): the floorplan, scan, SLVT and utilization checks
 pass at both levels, the latency was 23 cycles on all 32 lanes (25 since the
