@@ -129,8 +129,11 @@ end of this session.
 State at the end of the session
 -------------------------------
 
-- The partition of r21 equals r14's and r20's. Its whole sign-off run (no
-  ``--record``) is reported below if it ended in this session.
+- The partition of r21 equals r14's and r20's. Its whole sign-off run
+  (``signoff run signoff/ttd_part.toml``, no ``--record``, at commit 8bada8d,
+  alone on the machine, 16.5 minutes) gives ``SIGNOFF PASS ttd_part: 30
+  passed; not applicable: frozen, antenna, levels, faults``; its record check
+  passed 17 of 17 items against runs/signoff.csv, which is unchanged.
 - The top of r21 is routed with 0 violations; its ECO has not run with the
   flow of 8bada8d, so r21 has no final top and no top sign-off. The flow's
   figures for the routed top are those of the check step above (setup
