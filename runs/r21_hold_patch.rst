@@ -130,7 +130,7 @@ State at the end of the session
 -------------------------------
 
 - The partition of r21 equals r14's and r20's. Its whole sign-off run
-  (``signoff run signoff/ttd_part.toml``, no ``--record``, at commit 8bada8d,
+  (``signoff run signoff/ttd_part.toml``, no ``--record``, started at commit f03dc59,
   alone on the machine, 16.5 minutes) gives ``SIGNOFF PASS ttd_part: 30
   passed; not applicable: frozen, antenna, levels, faults``; its record check
   passed 17 of 17 items against runs/signoff.csv, which is unchanged.

@@ -90,7 +90,7 @@ r21 (runs/r21_hold_patch.rst) builds both levels again from an empty build
 folder on another new machine (files of d3bf9f7; final stages and the top's
 ECO from fe9f88e on). The partition equals r14's and r20's again (setup +21.0
 ps, hold +7.1 ps, views byte-for-byte the committed ones), and its whole
-sign-off run on r21 gives SIGNOFF PASS (30 checks passed, at commit 8bada8d,
+sign-off run on r21 gives SIGNOFF PASS (30 checks passed, started at commit f03dc59,
 without `--record`). The top routes
 with 0 violations and reads setup +24.1 ps, hold -33.5 ps and 14 slew misses
 (worst 419 ps, again on the samples' path out of the band) before its ECO.
