@@ -1,13 +1,14 @@
 # The top's ECO on its routed database. Each step runs in a session of its own (ECO_STEP):
 #   check (route.odb): extract; if nothing misses, route.odb stands as eco.odb
 #   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
+#   mend  (eco_round1.odb): what the round leaves, mended by threshold swaps alone, which keep every wire (eco_mend.odb)
 # A round that routes again only the nets of the changed cells has failed three times: in r08 (the partition's
 # ECO; the router stopped with checkConnectivity on dozens of nets), in r16 (588,468 violations at 80% of the
 # router's first pass after 32 minutes, where a full route has about 2,000; stopped) and in r21, with the nets
 # whose pins changed routed again as well (1,025 nets given; 860,827 violations after the first pass, then the
 # router stopped with checkConnectivity on 1,463 nets). The detailed router takes on the whole routed block.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
-set input route
+set input [expr {$step eq "mend" ? "eco_round1" : "route"}]
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 
@@ -150,6 +151,140 @@ proc mend_hold {margin} {
   puts "eco: $count hold cells added by endpoint, worst hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 }
 
+# THRESHOLD SWAPS ON THE ROUTED TOP
+# The full round's new wires leave a few misses each time (r20c: setup -7.9 ps and 3 slews; r21: setup -0.1 ps on
+# a pointing input through two hold cells, and 2 slews on the samples' repeaters), and routing the whole top again
+# takes well over an hour with new misses of its own. A cell and its twin of lower threshold have the same outline
+# and pins (the kit's LEFs differ only in their implant layers), so a swap keeps every routed wire and the
+# extraction stands. A swap is kept only where it helps the miss and leaves hold at the swapped cell's output at or
+# above the margin (or where it was, if it was under it already). SLVT stays under its share (checked at the end).
+proc faster_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L)$} $master - base vt]} {
+    return $base[dict get {R L L SL} $vt]
+  }
+  return ""
+}
+
+# Tries the faster twins of one cell in turn; keeps the last swap that the test accepts, and returns whether any was kept
+proc try_faster {inst test} {
+  set output [lindex [get_pins -of_objects [get_cells $inst] -filter "direction == output"] 0]
+  set kept [get_property [get_cells $inst] ref_name]
+  set hold_before [get_property $output slack_min]
+  set changed 0
+  while {[set twin [faster_twin [get_property [get_cells $inst] ref_name]]] ne ""} {
+    replace_cell $inst $twin
+    set hold [get_property $output slack_min]
+    if {![uplevel 1 $test] || ($hold < $::hold_margin && $hold < $hold_before)} {
+      replace_cell $inst $kept
+      break
+    }
+    set kept $twin
+    set changed 1
+  }
+  return $changed
+}
+
+# The margin in ps, as the timer's path search and pin slacks read it
+proc mend_setup {margin} {
+  set swaps 0
+  set left {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 \
+                        -endpoint_path_count 1 -sort_by_slack] {
+      set cells {}
+      set pins [[$path_end path] pins]
+      set start [get_full_name [lindex $pins 0]]
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        # Output pins of the cells on the data path, from the endpoint back, leaving out the launching register
+        if {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+          set inst [file dirname $name]
+          if {[string first $inst/ $start] != 0} {
+            set cells [linsert $cells 0 $inst]
+          }
+        }
+      }
+      lappend ends [list [get_full_name [$path_end pin]] $cells]
+    }
+    if {![llength $ends]} {
+      break
+    }
+    set mended 0
+    foreach end $ends {
+      lassign $end name cells
+      set pin [get_pins $name]
+      foreach inst $cells {
+        if {[get_property $pin slack_max] >= $margin} {
+          break
+        }
+        set before [get_property $pin slack_max]
+        if {[try_faster $inst {expr {[get_property $pin slack_max] > $before}}]} {
+          incr swaps
+          incr mended
+        }
+      }
+    }
+    puts "eco: setup swaps round $round: [llength $ends] endpoints under $margin ps, $mended cells swapped"
+    if {!$mended} {
+      foreach end $ends {
+        lappend left [lindex $end 0]
+      }
+      break
+    }
+  }
+  puts "eco: $swaps cells swapped for setup; endpoints left under the margin: [llength $left]"
+}
+
+# The slews over the limit, as the timer lists them
+proc slew_misses {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line - pin]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "eco: [llength $pins] slew misses read from the report against [sta::max_slew_violation_count] counted"
+  }
+  return $pins
+}
+
+proc mend_slew {} {
+  set swaps 0
+  foreach name [slew_misses] {
+    set pin [get_pins $name]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [file dirname [get_full_name $driver]]
+      set before [get_property $pin slew_max]
+      if {[try_faster $inst {expr {[get_property $pin slew_max] < $before && [get_property $pin slack_max] >= 0}}]} {
+        incr swaps
+      }
+      puts "eco: slew at $name [format %.1f $before] ps, after swaps [format %.1f [get_property $pin slew_max]] ps ([get_property [get_cells $inst] ref_name] drives it)"
+    }
+  }
+  puts "eco: $swaps drivers swapped for slew"
+}
+
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / $cells}]
+}
+
 # Filled and written, then extracted as routed; the misses go to a file beside the database
 proc finish {name} {
   global out
@@ -190,7 +325,10 @@ switch $step {
       if {![run_step full eco_round1 7200]} {
         error "eco: the repair round did not end"
       }
-      file copy -force $out/eco_round1.odb $out/eco.odb
+      if {![run_step mend eco_mend 3600]} {
+        error "eco: the threshold swaps did not end"
+      }
+      file copy -force $out/eco_mend.odb $out/eco.odb
     }
   }
   full {
@@ -226,6 +364,30 @@ switch $step {
     puts "eco: $count nets routed again"
     detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
     finish eco_round1
+  }
+  mend {
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_round1.spef
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_round1.spef
+    }
+    misses "before the swaps"
+    # Setup with 5 ps to spare, as sign-off extracts the layout again on its own
+    mend_setup 5
+    mend_slew
+    set share [slvt_share]
+    puts "eco: SLVT [format %.1f $share]% of the cells"
+    if {$share > 100.0 * $slvt_share} {
+      error "eco: SLVT share [format %.1f $share]% over [format %.1f [expr {100.0 * $slvt_share}]]%"
+    }
+    write_db $out/eco_mend.odb
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set file [open $out/eco_mend.misses w]
+    puts $file [misses "eco_mend routed"]
+    close $file
   }
   default {
     error "eco: unknown step $step"
