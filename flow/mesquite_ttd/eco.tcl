@@ -165,6 +165,51 @@ proc faster_twin {master} {
   return ""
 }
 
+proc slower_twin {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master - base vt]} {
+    return $base[dict get {SL L L R} $vt]
+  }
+  return ""
+}
+
+# Hold that the earlier clock costs (r21: a scan hop from a band register straight into a row station's register
+# went to -7.8 ps at SS): the cells on each such path, the launching register first, are swapped to their slower
+# twins while the endpoint's hold improves and setup through the cell keeps the margin
+proc mend_hold_swaps {margin setup_margin} {
+  set swaps 0
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 \
+                      -endpoint_path_count 1 -sort_by_slack] {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+      set name [get_full_name $pin]
+      if {[string first / $name] >= 0 && [get_property $pin direction] eq "output"} {
+        lappend cells [file dirname $name]
+      }
+    }
+    lappend ends [list [get_full_name [$path_end pin]] $cells]
+  }
+  foreach end $ends {
+    lassign $end name cells
+    set pin [get_pins $name]
+    foreach inst $cells {
+      set output [lindex [get_pins -of_objects [get_cells $inst] -filter "direction == output"] 0]
+      while {[get_property $pin slack_min] < $margin &&
+             [set twin [slower_twin [set master [get_property [get_cells $inst] ref_name]]]] ne ""} {
+        set before [get_property $pin slack_min]
+        replace_cell $inst $twin
+        if {[get_property $pin slack_min] <= $before || [get_property $output slack_max] < $setup_margin} {
+          replace_cell $inst $master
+          break
+        }
+        incr swaps
+      }
+    }
+    puts "eco: hold at $name [format %.1f [get_property $pin slack_min]] ps"
+  }
+  puts "eco: $swaps cells swapped to slower twins for hold"
+}
+
 # Tries the faster twins of one cell in turn; keeps the last swap that the test accepts, and returns whether any was kept
 proc try_faster {inst test} {
   set output [lindex [get_pins -of_objects [get_cells $inst] -filter "direction == output"] 0]
@@ -182,6 +227,128 @@ proc try_faster {inst test} {
     set changed 1
   }
   return $changed
+}
+
+# PORT REGISTERS' CLOCK
+# Sign-off holds the registers on port paths within 5% of the period (44.4 ps) of the mean clock arrival over all
+# registers of clk, at every corner. On r21 the south band's registers, which the tree balances to the north rows
+# through a delay chain (clkbuf_delay_band_*), arrive up to 59.5 ps after the mean at SS (83 of 517 port registers
+# over; 51.4 ps in r15). The balancing chains' cells on the worst register's clock path are swapped to their faster
+# twins, the slowest cell first, while the worst offset at any corner exceeds the window less the margin. Setup
+# that the earlier clock costs is mended after it by the swaps below.
+# The registers on port paths: the endpoints of paths from the data inputs and the startpoints of paths to the
+# data outputs (scan, clock and reset ports left out, as their registers are not timed against the port budgets)
+proc port_path_registers {} {
+  set ins {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk ring_clk scan_en rst_n ring_rst_n} && ![string match scan_in* $name]} {
+      lappend ins $port
+    }
+  }
+  set outs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outs $port
+    }
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -from $ins -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint] {
+    set name [get_full_name [$path_end pin]]
+    if {[string first / $name] >= 0 && [get_property [get_cells [file dirname $name]] ref_name] ne "ttd_part"} {
+      dict set pins [file dirname $name]/CLK 1
+    }
+  }
+  foreach path_end [find_timing_paths -to $outs -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint] {
+    set name [get_full_name [lindex [[$path_end path] pins] 0]]
+    if {[string first / $name] >= 0 && [get_property [get_cells [file dirname $name]] ref_name] ne "ttd_part"} {
+      dict set pins [file dirname $name]/CLK 1
+    }
+  }
+  return [dict keys $pins]
+}
+
+# The worst offset of a port register from the mean at any corner, in ps, and its pin
+proc port_offset {port_pins} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set worst 0
+  set worst_pin ""
+  dict for {corner mean} $means {
+    dict for {pin corners} $pins {
+      set pin_name [get_full_name $pin]
+      if {$pin_name ni $port_pins} {
+        continue
+      }
+      set offset [expr {[dict get $corners $corner] - $mean}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin $pin_name
+      }
+    }
+  }
+  return [list [sta::time_sta_ui $worst] $worst_pin]
+}
+
+# The cells that drive a clock pin, from the pin back to the clock port
+proc clock_path_cells {pin_name} {
+  set cells {}
+  set pin [get_pins $pin_name]
+  while {[llength [set net [get_nets -quiet -of_objects $pin]]]} {
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} {
+      break
+    }
+    set inst [file dirname [get_full_name [lindex $drivers 0]]]
+    lappend cells $inst
+    set pin [get_pins -quiet [list $inst/A $inst/CLK]]
+    if {[llength $pin] != 1} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc mend_port_clock {limit margin} {
+  set port_pins [port_path_registers]
+  set swaps 0
+  while 1 {
+    lassign [port_offset $port_pins] offset pin
+    puts "eco: [llength $port_pins] port registers, worst offset [format %.1f $offset] ps at $pin"
+    if {abs($offset) <= $limit - $margin} {
+      break
+    }
+    if {$offset < 0} {
+      puts "eco: a port register early against the mean is not mended here"
+      break
+    }
+    # Of the balancing cells on the late register's clock path, the swap that leaves the least worst offset
+    set best ""
+    set best_offset $offset
+    foreach inst [clock_path_cells $pin] {
+      set master [get_property [get_cells $inst] ref_name]
+      if {![string match clkbuf_delay_* $inst] || [faster_twin $master] eq ""} {
+        continue
+      }
+      replace_cell $inst [faster_twin $master]
+      set trial [lindex [port_offset $port_pins] 0]
+      replace_cell $inst $master
+      if {abs($trial) < abs($best_offset)} {
+        set best $inst
+        set best_offset $trial
+      }
+    }
+    if {$best eq ""} {
+      puts "eco: no balancing cell left whose swap helps on the clock path of $pin"
+      break
+    }
+    set master [get_property [get_cells $best] ref_name]
+    replace_cell $best [faster_twin $master]
+    incr swaps
+    puts "eco: $best $master to [faster_twin $master]"
+  }
+  puts "eco: $swaps clock cells swapped for the port registers"
 }
 
 # The margin in ps, as the timer's path search and pin slacks read it
@@ -375,7 +542,10 @@ switch $step {
       read_spef -corner $corner $out/eco_round1.spef
     }
     misses "before the swaps"
+    # 3 ps to spare under sign-off's 44.4 ps window
+    mend_port_clock [expr {0.05 * [get_property [get_clocks clk] period]}] 3
     # Setup with 5 ps to spare, as sign-off extracts the layout again on its own
+    mend_hold_swaps 0 5
     mend_setup 5
     mend_slew
     set share [slvt_share]
