@@ -5,7 +5,8 @@ These notes are for chip integration, which receives ``mesquite_ttd`` as a
 hardened block with the eight ``ttd_part`` partitions inside it. The block is
 299.8 um wide and 756.3 um tall, takes every signal on its south edge, and is
 fed from the chip's bumps on its M9 straps. Figures come from the routed
-databases of r14 (``ttd_part``) and r15 (``mesquite_ttd``) unless a run is named.
+databases of r14 (``ttd_part``, which r21 leaves unchanged) and r21
+(``mesquite_ttd``) unless a run is named.
 
 Hand-off views
 --------------
@@ -119,12 +120,12 @@ Timing arcs
 ~~~~~~~~~~~
 
 Every signal port has an arc at every corner. The inputs load 0.6 to 1.3 fF,
-``clk`` 2.4 fF and ``ring_clk`` 4.8 fF at SS. A setup figure is the time the
+``clk`` 2.4 fF and ``ring_clk`` 4.6 fF at SS. A setup figure is the time the
 data must arrive before the edge at the clock pin and a hold figure the time
 it must stay after it, so both include the block's own clock insertion. The
 table gives the worst of rise and fall in ps, clock-to-output at 4 fF.
 
-.. list-table:: Arcs of the committed views (r15), worst of rise and fall (ps)
+.. list-table:: Arcs of the committed views (r21), worst of rise and fall (ps)
    :header-rows: 1
 
    * - Ports
@@ -133,60 +134,60 @@ table gives the worst of rise and fall in ps, clock-to-output at 4 fF.
      - FF
    * - ``smp_in``
      - setup, hold to ``clk``
-     - -405 to -294, 377 to 460
-     - -265 to -217, 250 to 290
+     - -295 to -232, 361 to 416
+     - -268 to -234, 280 to 315
    * - ``casc_in_*``
      - setup, hold to ``clk``
-     - -406 to -398, 453 to 461
-     - -265 to -261, 285 to 289
+     - -301 to -280, 398 to 424
+     - -273 to -262, 310 to 321
    * - ``pnt_valid``, ``pnt_data``
      - setup, hold to ``clk``
-     - -440 to -328, 423 to 506
-     - -288 to -238, 274 to 316
+     - -416 to -356, 448 to 487
+     - -306 to -282, 320 to 336
    * - ``beam_out_*``
      - clock-to-output from ``clk``
-     - 669 to 776
-     - 395 to 441
+     - 778 to 801
+     - 499 to 512
    * - ``pnt_ready``
      - clock-to-output from ``clk``
-     - 883
-     - 528
+     - 911
+     - 603
    * - ``ring_in_*``
      - setup, hold to ``ring_clk``
-     - 457 to 1,146, -404 to -330
-     - 199 to 535, -182 to -155
+     - 463 to 1,067, -405 to -307
+     - 201 to 499, -181 to -138
    * - ``ring_out_*``
      - clock-to-output from ``ring_clk``
-     - 809 to 1,048
-     - 388 to 494
+     - 798 to 1,060
+     - 382 to 501
    * - ``rst_n``
      - setup to ``clk`` only
-     - -542
-     - -331
+     - -632
+     - -424
    * - ``ring_rst_n``
      - setup to ``ring_clk`` only
-     - -61
-     - -41
+     - -59
+     - -39
    * - ``scan_en``
      - hold to ``clk`` and ``ring_clk`` only
-     - 66 to 431
-     - 25 to 235
+     - 28 to 427
+     - 25 to 265
    * - ``scan_in[50:0]``
      - setup, hold to ``clk``
-     - -464 to 232, -133 to 517
-     - -282 to 185, -112 to 308
+     - -468 to 199, -106 to 534
+     - -307 to 158, -90 to 342
    * - ``scan_in[51]``
      - setup, hold to ``ring_clk``
-     - 521, -362
-     - 224, -166
+     - 522, -364
+     - 227, -168
    * - ``scan_out[50:0]``
      - clock-to-output from ``clk``
-     - 782 to 1,619
-     - 461 to 1,066
+     - 867 to 1,598
+     - 538 to 1,070
    * - ``scan_out[51]``
      - clock-to-output from ``ring_clk``
-     - 728
-     - 370
+     - 745
+     - 380
 
 The models leave out the following, and chip top must supply it:
 
@@ -209,11 +210,12 @@ The models leave out the following, and chip top must supply it:
 The models' clock tree attributes of ``clk`` are wrong and must not be used to
 balance the chip's tree. ``write_timing_model`` takes the latest sink by its
 latency through a partition's own tree but writes only the arrival at the
-partition's clock pin, so the maximum lacks that tree (in r15's views it lies
-below the minimum at every corner). The setup, hold and clock-to-output arcs are measured
-through the whole tree and are not affected. The insertion to use is given
-below. The partition's own attributes are correct, since it holds no macro
-with a tree of its own.
+partition's clock pin, so the maximum lacks that tree (in r21's views the
+maximum rise of ``clk`` is 407 ps at SS and 284 ps at FF, earlier than every
+group of the top's registers in the clock section below). The setup, hold
+and clock-to-output arcs are measured through the whole tree and are not
+affected. The insertion to use is given below. The partition's own attributes
+are correct, since it holds no macro with a tree of its own.
 
 Clocks
 ------
@@ -227,36 +229,43 @@ between the two clocks and must not time one against the other.
 
 The port budgets count from the mean clock arrival at the block's registers,
 so chip top's tree must reach the block's ``clk`` pin that much ahead of its
-own registers. scripts/clock_report.tcl reads the routed top:
+own registers. The first row of the table is that mean over all the top's
+registers, midway between the early and late arrival, as the flow's final
+report gives it. The other rows are the late arrivals by region that
+scripts/clock_report.tcl reads on the routed top.
 
-.. list-table:: Mean ``clk`` arrival after the clock pin, routed top of r15 (ps)
+.. list-table:: Mean ``clk`` arrival after the clock pin, routed top of r21 (ps)
    :header-rows: 1
 
    * - Registers
      - SS
      - FF
-   * - the top's port registers (the budgets' reference)
-     - 594.3
-     - 363.5
+   * - all the top's registers (the budgets' reference)
+     - 638.4
+     - 406.5
    * - south band
-     - 606.3
-     - 364.1
+     - 688.3
+     - 448.9
    * - row 0 station
-     - 633.3
-     - 380.0
-   * - row 1 station
-     - 651.8
-     - 400.9
+     - 674.0
+     - 418.5
+   * - row 1 station and mid-spine station
+     - 672.5
+     - 417.0
    * - row 2 station
-     - 668.5
-     - 422.5
+     - 676.7
+     - 428.6
    * - row 3 station
-     - 686.2
-     - 443.4
+     - 687.9
+     - 449.5
 
-The partitions' registers lie about 22 ps behind the spine's mean at SS and
-11 ps at FF (the specification's clock section). ``ring_clk`` drives only the
-ring node in the south band, on a tree of its own.
+The tree hangs each partition so that its registers lie about 22 ps behind
+the spine's mean at SS and 11 ps at FF (the specification's clock section).
+In flat timing of r21 the eight partitions' registers average 621.5 to
+640.2 ps after the clock pin at SS and 385.0 to 423.8 ps at FF. Against the
+top's mean they lie between 17 ps ahead and 2 ps behind at SS, and between
+22 ps ahead and 17 ps behind at FF. ``ring_clk`` drives only the ring node in
+the south band, on a tree of its own.
 
 Resets
 ------
@@ -303,17 +312,19 @@ shift cycle ahead of the first edge. Every flop is a scan flop.
      - ``scan_in[47:0]``, ``scan_out[47:0]``
    * - 48 to 50, the spine
      - ``clk``
-     - 819, 820 and 820
+     - 988, 989 and 989
      - ``scan_in[50:48]``, ``scan_out[50:48]``
    * - 51, the ring node
      - ``ring_clk``
      - 138
      - ``scan_in[51]``, ``scan_out[51]``
 
-Every chain inverts, since the ASAP7 scan flop has only QN, and no chain mixes
-clocks or crosses an instance boundary. In shift mode the scan ports have 2.0
-ns in both directions at the top, and the scan shift simulation of the routed
-netlists (``make scan-shift``) passes a random pattern through every chain.
+The ASAP7 scan flop has only QN, so every flop inverts the pattern, and no
+chain mixes clocks or crosses an instance boundary. In shift mode the scan
+ports have 2.0 ns in both directions at the top. The scan shift simulation of
+the routed netlists (``make scan-shift``) passes a random pattern through every
+chain of the partition in r21, where the chains of 1,055 flops invert and
+those of 1,056 do not, and through every chain of the top in r15.
 
 Power
 -----
@@ -339,17 +350,17 @@ drops add:
      - r14
    * - ``mesquite_ttd``, at the partitions' pins
      - 2.1%
-     - 1.86%
+     - 1.87%
      - 1.89%
-     - r15
+     - r21b
    * - both (scripts/ir_split.py)
      - 2.5%
-     - 1.86% (r11)
-     - 2.30% (r11)
-     - r14, r15
+     - 2.37%
+     - 2.29%
+     - r14, r21b
 
-The top drew 642 mW on the workload at TT in r11, about 0.9 A on each rail at
-0.7 V.
+The top drew 648 mW on the workload at TT in r21b, about 0.9 A on each rail
+at 0.7 V.
 
 The budget counts from ideal sources at the bumps. To keep the 2.5% per rail,
 chip top must place its bumps over the block's M9 straps at the modelled
@@ -411,7 +422,7 @@ partition closes hold against them with 8 ps to spare on every path. What the
 final top delivers, over all eight instances, measured by
 scripts/port_budgets.tcl in flat timing:
 
-.. list-table:: What the routed top of r15 delivers to the eight instances (ps, after the partition's mean clock)
+.. list-table:: What the routed top of r21 delivers to the eight instances (ps, after the partition's mean clock)
    :header-rows: 1
 
    * - Figure
@@ -422,52 +433,49 @@ scripts/port_budgets.tcl in flat timing:
      - ``shift`` FF
    * - earliest data input
      - -10
-     - -4.5
-     - -12.4
-     - -4.5
-     - -12.4
+     - 29.2
+     - 4.5
+     - 29.2
+     - 4.5
    * - longest hold that the top asks of a data output
      - 30
-     - 11.1
-     - -0.6
-     - 11.1
-     - -0.6
+     - 8.2
+     - 2.2
+     - 8.2
+     - 2.2
    * - latest data input
      - 500 (``func``), 3,000 (``shift``)
-     - 225.3
-     - 110.2
-     - 225.3
-     - 110.2
+     - 221.0
+     - 110.8
+     - 221.0
+     - 110.8
    * - earliest scan input
      - -10
      -
      -
-     - 9.7
-     - 13.1
+     - 58.9
+     - 48.8
    * - latest scan input
      - 3,000
      -
      -
-     - 2,706.5
-     - 2,505.8
+     - 2,742.2
+     - 2,537.2
    * - output delay that the top asks of a scan output
      - 3,000
      -
      -
-     - 2,823.3
-     - 2,608.6
+     - 2,774.6
+     - 2,565.1
 
-One budget is missed. At FF one sample input of ``u_part1`` (``smp_in[29]``)
-arrives 12.4 ps before the partition's clock, 2.4 ps earlier than the budget;
-it stays open (signoff/pending). In shift mode the north partitions' scan
-inputs arrive up to 2.71 ns after the clock, and their scan outputs are wanted
-up to 2.82 ns before the next edge: the top's scan wiring, repeated for the
-slope limit, takes up to about 0.8 ns. r15 was first judged against the earlier
-shift budget of 2.6 ns and missed it; the budget is now 3.0 ns (the
-specification's port budget section), the partition signs off against it,
-and flat timing of r15 in shift mode at SS and FF, run again with
-scripts/port_budgets.tcl at 3.0 ns, finds every scan port of the eight
-instances within it (at FF the data input above still fails it).
+Every budget is met in both modes at both corners. The earliest data input,
+``smp_in[0]`` of ``u_part7``, arrives 4.5 ps after the partition's clock at FF,
+14.5 ps inside the budget. In shift mode the north partitions' scan inputs
+arrive up to 2.74 ns after the clock, and their scan outputs are wanted up to
+2.77 ns before the next edge. The top's scan wiring, repeated for the slope
+limit, takes up to about 0.8 ns of that. The partition signs off against the
+shift budget of 3.0 ns (the specification's port budget section), and the
+earlier budget of 2.6 ns would not cover these figures.
 
 A top that instantiates the partition must deliver at least these budgets to
 every instance, not only what the views ask.
@@ -623,45 +631,23 @@ scripts/lane_latency.py):
 Open items
 ----------
 
-The block is not signed off. The top's whole sign-off run on r15 (its record)
-leaves these items open; each stands in signoff/pending with its figure, and
-the run records (runs/r14_budgets_and_mid_station.rst,
-runs/r16_routed_clock_targets.rst) give the cause and the next step:
+The block is not signed off. The top's whole sign-off run on r21b (its
+record, runs/r21_hold_patch.rst) gives SIGNOFF OPEN. Setup, hold, the port
+registers' clock window, IR drop, LVS and the partitions' budgets are met,
+and two items stay open in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (r15)
+     - Figure (r21b)
      - What chip top sees
-   * - Setup
-     - -2.6 ps at SS on a partial sum from row 3 to the band
-     - nothing at the ports; an internal hop
-   * - Hold
-     - -4.2 ps at SS on ``scan_in[49]`` to a spine flop, -6.7 ps at FF on 30
-       ``pnt_data`` inputs
-     - the pointing inputs need 7 ps more hold at FF than the budget of 0
    * - Slew
-     - 10 repeater inputs on the samples hop, worst 444 ps against 320 ps
-     - nothing at the ports
-   * - Port skew
-     - 51.4 ps at SS against 44.4 ps
-     - the sample registers' clocks spread more than the budget assumes
-   * - Partition budgets
-     - one input 2.4 ps early at FF; the scan ports meet the shift budget of
-       3.0 ns
-     - nothing at the ports
+     - 2 repeater inputs on the samples' hop north out of the band, 336.4 ps
+       and 321.5 ps at SS against 320 ps
+     - nothing at the ports; an internal hop with +17.3 ps of setup at SS
    * - DRC M4.W.3
-     - 2,622 markers on the partitions' SRAM vias in r11; 2,640 in r15 with
-       the trunk's
+     - 2,460 markers on the partitions' SRAM vias, every one within 20 um of
+       the west or east edge
      - a fault of the sign-off command's view of the SRAMs (a ``tool:`` row);
        the project's own via check passes
-   * - DRC M4.W.3 and M5.W.3 on the clock trunk
-     - 30 and 2 shapes on the spine axis (r15)
-     - a fault of the design: the trunk's wires are twice the minimum width;
-       the flow gives them three times from r17 on
-   * - power, ir
-     - not run in r15's record (its input folder was emptied by the
-       partition's run); run alone afterwards on the same layout, both pass
-       (2.37% VDD and 2.29% VSS over both levels)
-     - nothing

@@ -10,8 +10,8 @@ mesquite_ttd,exceptions,16
 mesquite_ttd,hold_slack_ns,0.001216
 mesquite_ttd,max_delays_ns,5.665
 mesquite_ttd,period_ns,0.888889
-mesquite_ttd,power_mw,648.353
-mesquite_ttd,setup_slack_ns,0.006303
+mesquite_ttd,power_mw,648.359
+mesquite_ttd,setup_slack_ns,0.017288
 mesquite_ttd,synth_cells,9937
 mesquite_ttd,timed_endpoints,14828
 mesquite_ttd,wire_length_um,587363
