@@ -485,7 +485,7 @@ Bus plan
 
 The spine's buses, with their width, layers, stations, repeaters and longest
 hop, are given in the specification's bus plan as built, measured on the
-routed top of r15 by scripts/bus_plan.tcl. Every partition's samples and sums
+routed top of r21b by scripts/bus_plan.tcl. Every partition's samples and sums
 pass one station in its row, the mid-spine station and registers in the south
 band, so the latency is the same for every channel. The top testbench measured
 it on every lane (``test=workload`` and ``test=impulse``, at the commit that

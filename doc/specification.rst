@@ -721,10 +721,10 @@ As built
 ^^^^^^^^
 
 The figures below are measured by scripts/bus_plan.tcl on the routed top of
-r15 after its ECO. Lengths are summed wire over all bits of a hop; the longest
+r21b after its ECO and threshold swaps. Lengths are summed wire over all bits of a hop; the longest
 path is register to register along the wire. Every hop out of an SDFH scan
 flop starts with an inverter, since that flop has only QN, so one inverter per
-bit is counted apart from the repeaters. Layers carrying under 20 um are left
+bit is counted with the inverters that the repairs added. Layers carrying under 20 um are left
 out.
 
 .. list-table::
@@ -735,79 +735,93 @@ out.
      - Wire by layer (um)
      - Repeaters
      - Longest path
-   * - Samples, S0 to S1
+   * - Samples, S0 to mid-spine
      - 384
-     - M2 22,087, M3 119,817, M4 8,946, M5 31,519, M6 2,898, M7 3,426
-     - 2,712 buffers (2,496 BUFx6f, 125 BUFx16f)
-     - 800 um, to row 3
+     - M2 18,778, M3 94,696, M4 14,239, M5 35,582, M6 3,550, M7 9,268
+     - 2,621 buffers (73 BUFx16f), 384 inverters
+     - 600 um
+   * - Samples, mid-spine to S1
+     - 384
+     - M2 4,678, M3 60,996, M4 2,957, M5 7,502, M6 84, M7 1,221
+     - 514 buffers (216 BUFx16f), 1 hold cell, 384 inverters
+     - 438 um
    * - Samples, S1 to partition
      - 384
-     - M2 4,049, M3 1,145, M4 335
-     - none
-     - 5 um
+     - M2 3,847, M3 1,184, M4 495
+     - 384 inverters
+     - 7 um
    * - Partial sums, partition to row adder
      - 160
-     - M2 469, M3 124, M4 2,796
+     - M2 269, M3 168, M4 3,012
      - none
-     - 24 um
-   * - Partial sums, row to band
+     - 28 um
+   * - Partial sums, row to mid-spine
      - 88
-     - M2 749, M3 22,003, M4 508, M5 9,042, M7 548
-     - 293 buffers (115 BUFx16f)
-     - 657 um, from row 3
-   * - Broadcast, band to row
+     - M2 469, M3 13,598, M4 416, M5 2,077, M7 116
+     - 200 buffers, 88 inverters
+     - 365 um
+   * - Partial sums, mid-spine to south band
+     - 88
+     - M2 672, M3 15,030, M4 825, M5 10,538, M6 195, M7 1,915
+     - 189 buffers (168 BUFx16f), 88 inverters
+     - 366 um
+   * - Update broadcast, south band to mid-spine
      - 27
-     - M2 686, M3 10,344, M4 484, M5 5,139, M7 383
-     - 109 BUFx16f
-     - 647 um
-   * - Broadcast, row to partition
+     - M2 501, M3 4,850, M4 314, M5 1,799, M6 40, M7 181
+     - 61 buffers (10 BUFx16f), 27 inverters
+     - 326 um
+   * - Update broadcast, mid-spine to row
+     - 34
+     - M2 476, M3 9,523, M4 565, M5 7,532, M6 59, M7 999
+     - 136 buffers (136 BUFx16f), 34 inverters
+     - 382 um
+   * - Update broadcast, row to partition
      - 136
-     - M2 176, M3 143, M4 5,540
-     - none
+     - M2 173, M3 154, M4 5,543
+     - 136 inverters
      - 24 um
-   * - Configuration, band to mid-spine
-     - 45
-     - M2 834, M3 10,384, M4 994, M5 3,378, M6 157, M7 57
-     - 139 buffers (95 BUFx16f)
-     - 398 um
-   * - Configuration, mid-spine to row
+   * - Configuration bus, south band to mid-spine
+     - 45 of 57
+     - M2 675, M3 7,609, M4 1,109, M5 4,953, M6 190, M7 1,150
+     - 127 buffers (102 BUFx16f), 3 hold cells, 45 inverters
+     - 436 um
+   * - Configuration bus, mid-spine to row
      - 53
-     - M2 938, M3 17,691, M4 757, M5 7,471, M7 123
-     - 188 buffers (184 BUFx16f)
-     - 320 um
-   * - Configuration, row to partition
+     - M2 1,035, M3 16,036, M4 944, M5 8,675, M6 63, M7 575
+     - 192 buffers (184 BUFx16f), 53 inverters
+     - 355 um
+   * - Configuration bus, row to partition
      - 188
-     - M2 372, M3 188, M4 7,349
-     - none
-     - 22 um
-   * - Configuration, partition to row
+     - M2 415, M3 204, M4 7,387
+     - 188 inverters
+     - 26 um
+   * - Configuration bus, partition to row
      - 264
-     - M2 1,542, M3 349, M4 2,533
-     - 24 hold buffers
-     - 36 um
-   * - Configuration, row to mid-spine
-     - 128
-     - M2 752, M3 20,356, M4 490, M5 2,242
-     - 257 buffers (256 BUFx6f)
-     - 329 um
-   * - Configuration, mid-spine to band
+     - M2 1,489, M3 346, M4 2,572
+     - 24 buffers, 4 inverters
+     - 42 um
+   * - Configuration bus, row to mid-spine
+     - 128 of 132
+     - M2 704, M3 18,925, M4 744, M5 3,592, M6 24, M7 295
+     - 287 buffers, 1 hold cell, 128 inverters
+     - 350 um
+   * - Configuration bus, mid-spine to south band
      - 132
-     - M2 1,189, M3 28,488, M4 523, M5 12,200, M7 79
-     - 264 BUFx16f
-     - 348 um
+     - M2 1,131, M3 20,599, M4 1,409, M5 18,007, M6 262, M7 3,070
+     - 284 buffers (254 BUFx16f), 132 inverters
+     - 378 um
 
 scripts/bus_plan.tcl traces 45 of the 57 register outputs that feed the
 configuration hop north to a mid-spine register along plain wire and
-repeaters; the other 12 are not counted in that hop. The router keeps the long hops on M3 and M5,
-not on M7 as planned; M7 carries under 4,600 um of them. Steering them onto
+repeaters; the other 12 are not counted in that hop, and 128 of the 132
+return bits are traced from the rows to mid-spine. The router keeps the long
+hops on M3 and M5, not on M7 as planned; M7 carries 18,790 um of them. Steering them onto
 M7 by cutting the capacity of M3 and M5 over the spine lengthened the route
 and cost the samples hop 16 ps at global route, so it is not kept
-(runs/r14_budgets_and_mid_station.rst). The configuration hops, which missed
-by 7.1 ps in r11, now have 700 ps or more to spare. The worst hop of r15 is a
-partial sum from row 3 back to the band, at -2.6 ps in the flow's final
-report, for the clock reason given below. The latency per channel, measured by
-the top testbench (``test=workload`` and ``test=impulse``), is 23 cycles on
-all 32 lanes.
+(runs/r14_budgets_and_mid_station.rst). The configuration hops missed by 7.1 ps in r11 and were
+given their mid-spine station. Every hop of r21b meets setup at sign-off, whose worst path is a cascade input at +17.3 ps. The
+latency per channel, measured by the top testbench (``test=workload`` and
+``test=impulse``), is 25 cycles on all 32 lanes.
 
 Clock tree
 ~~~~~~~~~~
