@@ -229,7 +229,12 @@ band to a row station's register at -7.8 ps of hold; that register was
 swapped to its slower twin (+8.8 ps). Setup on the inputs into the band lost
 the same 20 ps and was mended by the faster twins (4 cells). The ECO's
 reading of the result: setup +8.3 ps, hold +1.2 ps, the same 2 slews, SLVT
-9.5% of cells; the final stage's own extraction gives setup +16.0 ps.
+9.5% of cells; the final stage's own extraction gives setup +16.0 ps. The final
+stage's summary line for the port registers (45.1 ps at SS and 50.3 ps at FF,
+at ``u_cfg_ctrl/casc_enable``) comes from the flow's older reading, which
+follows buffer chains from every port, configuration and scan nets included;
+sign-off does not count that register, and the step above uses the
+registers of the timed port paths instead.
 
 .. list-table::
    :header-rows: 1
