@@ -340,7 +340,13 @@ What stays open
   round's global route also leaves out the layer adjustments that the
   global-route stage sets (M2 0.5 to M7 0.2), which made no clear difference
   to the wire by layer here (M2 58,868 um against 56,717 um in the first
-  route).
+  route). A probe that ran the full round's repairs and global route again
+  on r21's routed top, and read the global router's estimate, gives
+  ``wire2928/A`` 278 ps (343 ps once routed) and ``wire3327/A`` 8 ps (321 ps
+  once routed, on a 206 um detour), with no slew over the limit anywhere; a
+  repair on that estimate stopped with RSZ-0074 as in r19c. A second repair
+  after the global route would therefore catch the first pin only with a
+  margin of about 25%, and neither pin without one.
 - M4.W.3 stays the command's row.
 - The mend step ran by hand on the full round's database; a build from an
   empty folder runs it through the check step and has not been run with it.
