@@ -80,11 +80,11 @@ flow) and the own checks' on the same layout.
 | Clock slew at TT | 60 ps | partition 32.4 ps; top 54.3 ps | r14, r21b (sign-off) |
 | Port registers' clock, SS, TT, FF | within 5% of the period (44.4 ps) of the mean | 36.6, 38.8 and 41.2 ps | r21b (sign-off) |
 | Data slew | 320 ps | partition passes; top 336.4 ps and 321.5 ps on 2 pins (open) | r14, r21b (sign-off) |
-| Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` |
-| Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` at 5763b2b, scripts/lane_latency.py |
+| Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` (r21b sign-off) |
+| Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` in r21b's sign-off run, scripts/lane_latency.py |
 | Latency spread over 32 lanes | 0 | 0 | same |
 | Mutants caught | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 18/20 | sign-off (r14, r21b) |
-| Coverage | 90% lines and branches | pass at both levels | `signoff --only coverage` |
+| Coverage | 90% lines and branches | pass at both levels | sign-off (r14, r21b) |
 | Partition size | about 27,000 cells (limit 81,000 synthesized) | 72,272 synthesized, 77,333 routed | r14 |
 | Partition outline | at most 22,420 um2 | 22,416.5 um2 | r14 |
 | Partition utilization | 53% in the final layout | 53.9% routed | r14 |
