@@ -324,7 +324,7 @@ chain mixes clocks or crosses an instance boundary. In shift mode the scan
 ports have 2.0 ns in both directions at the top. The scan shift simulation of
 the routed netlists (``make scan-shift``) passes a random pattern through every
 chain of the partition in r21, where the chains of 1,055 flops invert and
-those of 1,056 do not, and through every chain of the top in r15.
+those of 1,056 do not, and through all 52 chains of the top in r21b.
 
 Power
 -----

@@ -326,8 +326,9 @@ modes at SS and FF (setup +17.3 ps, hold +1.7 ps at SS and +1.2 ps at FF),
 scripts/port_budgets.tcl passes on all eight instances (earliest input
 +4.5 ps at FF against the partition's -10 ps), and the floorplan, IR split,
 lane latency (25 cycles on all 32 lanes) and macro via checks pass. The
-partition's scan shift simulation passes; the top's did not end within the
-session and is not counted.
+scan shift simulation passes through the partition's six chains and the
+top's 52 (``scan_shift mesquite_ttd: PASS, 52 chains shift``, about 90
+minutes of simulation).
 
 What stays open
 ---------------

@@ -51,8 +51,7 @@ limit, and one that is the command's.
   every lane measures 25 cycles in the bench's workload and impulse runs,
   scripts/ir_split.py finds 2.37% VDD and 2.29% VSS across both levels, and
   check_macro_vias passes. The scan shift simulation passes through all six
-  chains of the partition's final netlist; the top's run (all 52 chains) did
-  not end within this session, so its last pass is r15's.
+  chains of the partition's final netlist and all 52 of the top's.
 - CI runs at every landing: the model's tests, the cases regenerated equal,
   `signoff run --only lock,design,bench,coverage,mutants` at both levels,
   the partition's flow through placement with the floorplan check, `signoff
