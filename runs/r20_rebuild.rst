@@ -1,5 +1,5 @@
 r20: both levels built again from committed files
-================================================
+=================================================
 
 The machine that held r19c's build folder was replaced before r19c's ECO
 round ended, and the folder went with it. r20 builds both levels again from
