@@ -86,11 +86,13 @@ scan-shift-fault: ttd_part-final
 	! $(SCAN_LIBS) python3 scripts/scan_shift.py ttd_part build/ttd_part/final.v --fault
 
 # SIGN-OFF
-# Every level to GDS, sign-off at both levels, then the project's own checks, which read its reports
+# Every level to GDS, sign-off at both levels, then the project's own checks, which read its reports.
+# SIGNOFF_ARGS=--record writes runs/signoff.csv from the run.
+SIGNOFF_ARGS ?=
 signoff: ttd_part-gds ttd_part-views mesquite_ttd-gds mesquite_ttd-views
 	status=0; \
-	signoff run signoff/ttd_part.toml || status=1; \
-	signoff run signoff/mesquite_ttd.toml || status=1; \
+	signoff run signoff/ttd_part.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/mesquite_ttd.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -46,9 +46,10 @@ INPUTS_cts := $(STAGE_FILES) flow/lib/cts.tcl flow/lib/vt.tcl flow/$(BLOCK)/cloc
 GRT_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/grt.tcl) flow/lib/grt.tcl)
 INPUTS_grt := $(STAGE_FILES) $(GRT_SCRIPT) flow/lib/vt.tcl
 INPUTS_route := $(STAGE_FILES) flow/lib/route.tcl
-# A level whose last repairs differ has an ECO script of its own
+# A level whose last repairs differ has an ECO script of its own, with the files that it sources
 ECO_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/eco.tcl) flow/lib/eco.tcl)
-INPUTS_eco := $(STAGE_FILES) $(sort $(ECO_SCRIPT) flow/lib/eco.tcl)
+ECO_FILES_mesquite_ttd := flow/lib/routed_wire.tcl
+INPUTS_eco := $(STAGE_FILES) $(sort $(ECO_SCRIPT) flow/lib/eco.tcl) $(ECO_FILES_$(BLOCK))
 INPUTS_final := $(STAGE_FILES) flow/lib/final.tcl flow/lib/report.tcl
 
 $(OUT)/inputs/%.sha: $(ALL_LIBS) FORCE

@@ -2,15 +2,22 @@
 #   check (route.odb): extract; if nothing misses, route.odb stands as eco.odb
 #   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
 #   mend  (eco_round1.odb): what the round leaves, mended by threshold swaps alone, which keep every wire (eco_mend.odb)
+#   split (eco_mend.odb): each wire whose slew the swaps leave over the limit less a margin gets a repeater halfway
+#         along its routed path, and only the nets of those repeaters are routed again (eco_split.odb)
 # A round that routes again only the nets of the changed cells has failed three times: in r08 (the partition's
 # ECO; the router stopped with checkConnectivity on dozens of nets), in r16 (588,468 violations at 80% of the
 # router's first pass after 32 minutes, where a full route has about 2,000; stopped) and in r21, with the nets
 # whose pins changed routed again as well (1,025 nets given; 860,827 violations after the first pass, then the
 # router stopped with checkConnectivity on 1,463 nets). The detailed router takes on the whole routed block.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
-set input [expr {$step eq "mend" ? "eco_round1" : "route"}]
+set inputs {check route full route mend eco_round1 split eco_mend}
+if {![dict exists $inputs $step]} {
+  error "eco: unknown step $step"
+}
+set input [dict get $inputs $step]
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/routed_wire.tcl
 
 set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == ttd_part" *] -filter "name == clk"]
 
@@ -436,6 +443,96 @@ proc mend_slew {} {
   puts "eco: $swaps drivers swapped for slew"
 }
 
+# LONG WIRES ON THE ROUTED TOP
+# The full round's repairs space the repeaters on the placement estimate, and its route then lays some hops longer
+# than that (r21: u_smp_fanout/net8870, 178 um from a BUFx16f, 72 um of it on M2, and net3324, 206 um on M4 and
+# M5, whose repeater inputs read 343 and 329 ps against 320 ps). Driver swaps took them to 336 and 322 ps, and no
+# swap can do more. Each such wire gets a repeater at half its routed length, found on the routed path itself,
+# which drives only the pin that misses; the net is then routed again in two halves. The margin is a share of the
+# limit, since sign-off extracts the layout again.
+set split_margin 5
+
+# The point at half the routed path from a net's driver to one of its loads, in database units, and the path's length
+proc split_point {net driver load} {
+  lassign [decode_net $net] lengths graph
+  if {![dict size $graph]} {
+    error "eco: [$net getName] has no routed wire"
+  }
+  set from [nearest_node $graph $driver]
+  set to [nearest_node $graph $load]
+  set from_driver [distances $graph $from]
+  set from_load [distances $graph $to]
+  if {![dict exists $from_driver $to]} {
+    error "eco: the routed wire of [$net getName] does not join its driver to [[$load getInst] getName]"
+  }
+  set total [dict get $from_driver $to]
+  set half [expr {$total / 2.0}]
+  foreach node [dict keys $graph] {
+    if {![dict exists $from_driver $node] || ![dict exists $from_load $node]} {
+      continue
+    }
+    set start [dict get $from_driver $node]
+    if {$start + [dict get $from_load $node] != $total || $start > $half} {
+      continue
+    }
+    foreach edge [dict get $graph $node] {
+      lassign $edge next length
+      if {$length > 0 && [dict get $from_driver $next] == $start + $length &&
+          $start + $length + [dict get $from_load $next] == $total && $start + $length >= $half} {
+        set share [expr {($half - $start) / double($length)}]
+        lassign $node x1 y1
+        lassign $next x2 y2
+        return [list [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}] $total]
+      }
+    }
+  }
+  error "eco: no halfway point found on the routed wire of [$net getName]"
+}
+
+# Pins whose slew lies over the limit less the margin, as the timer lists them
+proc long_wire_pins {margin} {
+  sta::redirect_string_begin
+  report_check_types -max_slew
+  set report [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+} $report - limit]} {
+    error "eco: no slew limit read from the timer's report"
+  }
+  set_max_transition [expr {$limit * (1 - $margin / 100.0)}] [current_design]
+  set pins [slew_misses]
+  set_max_transition $limit [current_design]
+  puts "eco: [llength $pins] pins over [format %.1f [expr {$limit * (1 - $margin / 100.0)}]] ps (limit $limit ps less $margin%)"
+  return $pins
+}
+
+proc split_wires {pins} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $pins {
+    set load [sta::sta_to_db_pin [get_pins $name]]
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      puts "eco: $name is driven from a port, left"
+      continue
+    }
+    lassign [split_point $net $driver $load] x y total
+    # The new repeater drives one pin over half the wire; a small cell takes the least room beside routed wires
+    set master BUFx6f_ASAP7_75t_L
+    set buffer wire_split_${count}_
+    insert_buffer -buffer_cell $master -load_pins [list $name] -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name $buffer -net_name ${buffer}net
+    puts "eco: [$net getName] split at ([format %.2f [expr {$x / double($dbu)}]], [format %.2f [expr {$y / double($dbu)}]]) of [format %.1f [expr {$total / double($dbu)}]] um routed, by $master ahead of $name"
+    incr count
+  }
+  return $count
+}
+
 proc slvt_share {} {
   set cells 0
   set slvt 0
@@ -450,6 +547,27 @@ proc slvt_share {} {
     }
   }
   return [expr {100.0 * $slvt / $cells}]
+}
+
+# The swaps after a route, written as NAME.odb with its misses
+proc swaps {name} {
+  global out slvt_share
+  # 3 ps to spare under sign-off's 44.4 ps window
+  mend_port_clock [expr {0.05 * [get_property [get_clocks clk] period]}] 3
+  # Setup with 5 ps to spare, as sign-off extracts the layout again on its own
+  mend_hold_swaps 0 5
+  mend_setup 5
+  mend_slew
+  set share [slvt_share]
+  puts "eco: SLVT [format %.1f $share]% of the cells"
+  if {$share > 100.0 * $slvt_share} {
+    error "eco: SLVT share [format %.1f $share]% over [format %.1f [expr {100.0 * $slvt_share}]]%"
+  }
+  write_db $out/$name.odb
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set file [open $out/$name.misses w]
+  puts $file [misses "$name routed"]
+  close $file
 }
 
 # Filled and written, then extracted as routed; the misses go to a file beside the database
@@ -495,7 +613,28 @@ switch $step {
       if {![run_step mend eco_mend 3600]} {
         error "eco: the threshold swaps did not end"
       }
-      file copy -force $out/eco_mend.odb $out/eco.odb
+      set result eco_mend
+      set file [open $out/eco_mend.misses]
+      lassign [read $file] setup hold electrical
+      close $file
+      # The split step routes a few nets again, so it runs only when the swaps leave slew or load misses
+      # It is kept only if its route ends clean, it mends misses and it costs no setup or hold under zero;
+      # otherwise the swaps' database stands, with its misses, for sign-off to judge
+      if {$electrical > 0} {
+        if {[run_step split eco_split 7200]} {
+          set file [open $out/eco_split.misses]
+          lassign [read $file] split_setup split_hold split_electrical
+          close $file
+          if {$split_electrical < $electrical && $split_setup >= min(0, $setup) && $split_hold >= min(0, $hold)} {
+            set result eco_split
+          } else {
+            puts "eco: the split step left setup $split_setup ps, hold $split_hold ps and $split_electrical slew or load misses; eco_mend stands"
+          }
+        } else {
+          puts "eco: the split step did not end clean; eco_mend stands"
+        }
+      }
+      file copy -force $out/$result.odb $out/eco.odb
     }
   }
   full {
@@ -542,22 +681,52 @@ switch $step {
       read_spef -corner $corner $out/eco_round1.spef
     }
     misses "before the swaps"
-    # 3 ps to spare under sign-off's 44.4 ps window
-    mend_port_clock [expr {0.05 * [get_property [get_clocks clk] period]}] 3
-    # Setup with 5 ps to spare, as sign-off extracts the layout again on its own
-    mend_hold_swaps 0 5
-    mend_setup 5
-    mend_slew
-    set share [slvt_share]
-    puts "eco: SLVT [format %.1f $share]% of the cells"
-    if {$share > 100.0 * $slvt_share} {
-      error "eco: SLVT share [format %.1f $share]% over [format %.1f [expr {100.0 * $slvt_share}]]%"
+    swaps eco_mend
+  }
+  split {
+    puts "eco: nets with global-route guides: [llength [lmap net [[ord::get_db_block] getNets] {expr {[llength [$net getGuides]] ? 1 : [continue]}}]]"
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_round1.spef
     }
-    write_db $out/eco_mend.odb
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    set file [open $out/eco_mend.misses w]
-    puts $file [misses "eco_mend routed"]
-    close $file
+    read_constraints
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_round1.spef
+    }
+    misses "before the split"
+    set pins [long_wire_pins $split_margin]
+    remove_fillers
+    set before [snapshot]
+    global_route -start_incremental
+    # The detailed placer's grid, which placing a new cell reads, is built by its first run, with every cell held
+    legalize_changed $before
+    split_wires $pins
+    set changed [legalize_changed $before]
+    # Every net of an added or moved cell is routed again; the rest keep their wires
+    set nets {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
+    global_route -end_incremental
+    detailed_route -output_drc $out/reports/eco_split_drc.rpt -droute_end_iter 64 -verbose 1
+    # The router writes its markers only when some are left
+    if {[file exists $out/reports/eco_split_drc.rpt] && [file size $out/reports/eco_split_drc.rpt] > 0} {
+      error "eco: the split step's route left violations ($out/reports/eco_split_drc.rpt)"
+    }
+    # The router takes on every net of the block, so what its new wires move is mended by the same swaps
+    finish eco_split
+    swaps eco_split
   }
   default {
     error "eco: unknown step $step"
