@@ -9,8 +9,6 @@
 # router's first pass after 32 minutes, where a full route has about 2,000; stopped) and in r21, with the nets
 # whose pins changed routed again as well (1,025 nets given; 860,827 violations after the first pass, then the
 # router stopped with checkConnectivity on 1,463 nets). The detailed router takes on the whole routed block.
-# With three new cells and six nets given (the split step, r22), it started from the existing wires and ended clean
-# in 1 h 42 min.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
 set inputs {check route full route mend eco_round1 split eco_mend}
 if {![dict exists $inputs $step]} {
