@@ -88,8 +88,29 @@ Sign-off of r22
 ---------------
 
 ``signoff run signoff/mesquite_ttd.toml --record`` was started at 12:05 on
-commit 43f7858 with the top's views of r22 in place (committed as e6bbd9a).
-Its verdict is not in this record yet.
+commit 43f7858 with the top's views of r22 in place. It had not ended when
+this landed, and its first groups show that r22 cannot stand:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed, 144 s
+         fail SS: 2 of 20402 loaded nets have no or partial parasitics (unrouted or open?): clknet_trunk_4, clknet_trunkdown_2
+   FAIL  electrical   13 of 14 items passed, 145 s
+         fail pending/*: nothing fails under the pending row mesquite_ttd:electrical: remove the row
+   PASS  slack        36 of 36 items passed, 148 s
+   PASS  clocks       16 of 16 items passed, 424 s
+
+The slews are mended at sign-off too (the row fails only because nothing is
+left under it). But the detailed router, which took on every net, left two of
+the clock trunk's nets open. Both carry the trunk's non-default rule, and
+both have wires in the database. The router reported no violation, and the
+step's checks (router markers, the ECO's own timing) do not see an open net.
+The committed views therefore stay r21b's, the electrical row stays in
+signoff/pending, and r21b remains the best layout.
+
+The next try must keep the trunk's wires out of the router's reach, or check
+every net's connectivity after the route (the extraction's annotation), and
+drop a split that opens any net.
 
 Release build
 -------------

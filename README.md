@@ -16,7 +16,8 @@ flat spine, with the top level `mesquite_ttd`.
 Not signed off. The partition `ttd_part` is signed off. The top
 `mesquite_ttd` was last recorded OPEN on r21b with two slews over the limit
 and the command's M4.W.3 row. r22 (runs/r22_split_wires.rst) mends the two
-slews in the flow, and its sign-off run had not ended when this landed.
+slews, also at sign-off, but its route left two clock trunk nets open, so
+r21b stays the best layout.
 
 - `ttd_part`: `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS
   on the routed layout of r14 (recorded at commit 58177a3, again at 36cf33c),
@@ -35,12 +36,9 @@ slews in the flow, and its sign-off run had not ended when this landed.
     estimate of the ECO's own nets, r21's threshold swaps) left 10, 3 and 2
     such pins. The fourth, r22, is the ECO's new split step (commit 43f7858).
     It puts a repeater halfway along each routed wire that is still over
-    304 ps and routes the block again from its wires. The ECO then reads no
-    slew or load miss, setup +12.5 ps and hold +1.1 ps. The final stage reads
-    setup +14.3 ps and hold +0.4 ps. Sign-off of r22 (`--record`, started at
-    43f7858 with the views of e6bbd9a) had not ended when this landed, so the
-    electrical row is left out of signoff/pending on the flow's reading
-    alone;
+    304 ps and routes the block again from its wires. Sign-off of r22 finds
+    no slew over the limit, but two clock trunk nets open after that route
+    (`clknet_trunk_4`, `clknet_trunkdown_2`), so the row stays open;
   - drc: M4.W.3, 2,460 markers, every one within 20 um of the die's west or
     east edge, on the M4 of the partitions' vias onto their SRAMs' supply
     pins. This row is the command's (a `tool:` row): the top's DRC draws the
@@ -84,7 +82,7 @@ flow) and the own checks' on the same layout.
 | Static IR drop, both levels | 2.5% | 2.37% VDD (the top 2.20% to the pins of u_part5, the partition 0.17%), 2.29% VSS | r21b, r14, scripts/ir_split.py |
 | Clock slew at TT | 60 ps | partition 32.4 ps; top 54.3 ps | r14, r21b (sign-off) |
 | Port registers' clock, SS, TT, FF | within 5% of the period (44.4 ps) of the mean | 36.6, 38.8 and 41.2 ps | r21b (sign-off) |
-| Data slew | 320 ps | partition passes; top 336.4 ps and 321.5 ps on 2 pins in r21b; none over in r22 on the flow's extraction, sign-off not ended | r14, r21b (sign-off), r22 (flow) |
+| Data slew | 320 ps | partition passes; top 336.4 ps and 321.5 ps on 2 pins (open); none over in r22, whose route left two clock nets open | r14, r21b, r22 (sign-off) |
 | Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` (r21b sign-off) |
 | Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` in r21b's sign-off run, scripts/lane_latency.py |
 | Latency spread over 32 lanes | 0 | 0 | same |
