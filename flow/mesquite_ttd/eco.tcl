@@ -724,8 +724,19 @@ switch $step {
     if {[file exists $out/reports/eco_split_drc.rpt] && [file size $out/reports/eco_split_drc.rpt] > 0} {
       error "eco: the split step's route left violations ($out/reports/eco_split_drc.rpt)"
     }
-    # The router takes on every net of the block, so what its new wires move is mended by the same swaps
+    # The router takes on every net of the block, so what its new wires move is mended by the same swaps. Its
+    # route of r22 left two of the clock trunk's nets open without a marker, which only the extraction shows.
     finish eco_split
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found (\d+) partially unannotated drivers} $annotation - partial]} {
+      error "eco: no count of partially annotated drivers read"
+    }
+    if {$partial > 0} {
+      puts $annotation
+      error "eco: the split step's route left $partial nets partly unrouted"
+    }
     swaps eco_split
   }
   default {
