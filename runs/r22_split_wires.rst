@@ -108,9 +108,13 @@ step's checks (router markers, the ECO's own timing) do not see an open net.
 The committed views therefore stay r21b's, the electrical row stays in
 signoff/pending, and r21b remains the best layout.
 
-The next try must keep the trunk's wires out of the router's reach, or check
-every net's connectivity after the route (the extraction's annotation), and
-drop a split that opens any net.
+Commit 2f59157 makes the split step fail when the extraction after its route
+leaves any driver partly unannotated (``report_parasitic_annotation``). On
+r22's database that reads 2 (``clkbuf_trunk_4/Y`` and ``clkbuf_trunkdown_2/Y``),
+and on r21b's swaps' database 0, so the check step now keeps the swaps'
+database in such a case. The split itself still has to keep the trunk's wires
+intact before it can close the row. The build folder holds r22's final
+database, not r21b's.
 
 Release build
 -------------
