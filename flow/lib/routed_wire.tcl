@@ -98,3 +98,103 @@ proc distances {graph source} {
   }
   return $distance
 }
+
+# WIRE TYPE OF A ROUTED NET
+# The detailed router leaves a net whose wire is FIXED as it stands, and reads a wire's non-default widths as the
+# layer's default, so the clock tree's wires are written again as FIXED before an ECO's route and as ROUTED after
+# it. The wire is decoded and encoded again in the same order, so that its data stay the same word for word; a
+# patch rectangle's offsets are read from the wire's data, which hold them after its operation.
+proc set_wire_type {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend rects [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set item [list $op [$decoder getLayer] [expr {$op == $odb::dbWireDecoder_PATH ? "" : [$decoder getJunctionValue]}]]
+      if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
+        $decoder next
+        lappend item [$decoder getRule]
+      }
+      lappend ops $item
+    } elseif {$op == $odb::dbWireDecoder_POINT} {
+      lappend ops [list $op [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
+    } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+      lappend ops [list $op [$decoder getJunctionId] {*}[lrange [$decoder getPoint_ext] 0 2]]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lappend ops [list $op [$decoder getJunctionId] [$decoder getVia]]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lappend ops [list $op [$decoder getJunctionId] [$decoder getTechVia]]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      set rects [lassign $rects rect]
+      lappend ops [list $op {*}$rect]
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      lappend ops [list $op [$decoder getITerm]]
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      lappend ops [list $op [$decoder getBTerm]]
+    } else {
+      error "wire: operation $op of [$net getName] not read"
+    }
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set made {}
+  foreach item $ops {
+    set args [lassign $item op]
+    if {$op == $odb::dbWireDecoder_PATH} {
+      lassign $args layer - rule
+      $encoder newPath $layer $type {*}$rule
+    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+      lassign $args layer junction rule
+      $encoder newPath [dict get $made $junction] $type {*}$rule
+    } elseif {$op == $odb::dbWireDecoder_SHORT} {
+      lassign $args layer junction rule
+      $encoder newPathShort [dict get $made $junction] $layer $type {*}$rule
+    } elseif {$op == $odb::dbWireDecoder_VWIRE} {
+      lassign $args layer junction rule
+      $encoder newPathVirtualWire [dict get $made $junction] $layer $type {*}$rule
+    } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set args [lassign $args junction]
+      dict set made $junction [$encoder addPoint {*}$args]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      lassign $args junction via
+      dict set made $junction [$encoder addVia $via]
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      lassign $args junction via
+      dict set made $junction [$encoder addTechVia $via]
+    } elseif {$op == $odb::dbWireDecoder_RECT} {
+      $encoder addRect {*}$args
+    } elseif {$op == $odb::dbWireDecoder_ITERM} {
+      $encoder addITerm {*}$args
+    } elseif {$op == $odb::dbWireDecoder_BTERM} {
+      $encoder addBTerm {*}$args
+    }
+  }
+  $encoder end
+}
+
+# The wire's words and operations, each operation without its wire type
+proc wire_words {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set words {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    set opcode [$wire getOpcode $index]
+    if {($opcode & 0x1f) in {0 1 2 13}} {
+      set opcode [expr {$opcode & 0x1f}]
+    }
+    lappend words $opcode [$wire getData $index]
+  }
+  return $words
+}

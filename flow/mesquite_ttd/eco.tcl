@@ -719,7 +719,29 @@ switch $step {
     }
     puts "eco: [dict size $nets] nets routed again: [join [dict keys $nets] {, }]"
     global_route -end_incremental
+    # r22's route took the clock trunk's wires up again, having read their non-default widths as the default,
+    # and left two trunk nets open without a marker. The clock tree's wires are held FIXED here, which the
+    # router neither rips up nor writes again, and must come back word for word.
+    set clock_wires {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        dict set clock_wires [$net getName] [wire_words $net]
+        set_wire_type $net FIXED
+      }
+    }
+    puts "eco: [dict size $clock_wires] clock nets held FIXED"
     detailed_route -output_drc $out/reports/eco_split_drc.rpt -droute_end_iter 64 -verbose 1
+    set moved {}
+    dict for {name words} $clock_wires {
+      set net [[ord::get_db_block] findNet $name]
+      set_wire_type $net ROUTED
+      if {[wire_words $net] ne $words} {
+        lappend moved $name
+      }
+    }
+    if {[llength $moved]} {
+      error "eco: the split step's route changed the wires of clock nets [join $moved {, }]"
+    }
     # The router writes its markers only when some are left
     if {[file exists $out/reports/eco_split_drc.rpt] && [file size $out/reports/eco_split_drc.rpt] > 0} {
       error "eco: the split step's route left violations ($out/reports/eco_split_drc.rpt)"
