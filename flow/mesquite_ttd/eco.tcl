@@ -585,16 +585,37 @@ proc finish {name} {
 }
 
 # A step in a session of its own; it succeeds when it writes its database within its time (the full round's
-# route took 1 h 14 min on r21's machine)
+# route took 1 h 14 min on r21's machine). The steps together take over three hours, longer than a session may
+# have left, so a step that succeeded keeps its database beside a stamp of its inputs' content (the database
+# that it reads and the stage's input files) and is not run again while that stamp holds.
+proc step_stamp {step} {
+  global out inputs
+  set input [dict get $inputs $step]
+  return [lindex [exec sha256sum $out/$input.odb $out/inputs/eco.sha | sha256sum] 0]
+}
+
 proc run_step {step odb limit} {
   global out
-  file delete -force $out/$odb.odb $out/$odb.misses
+  set stamp [step_stamp $step]
+  if {[file exists $out/$odb.stamp] && [file exists $out/$odb.odb] && [file exists $out/$odb.misses]} {
+    set file [open $out/$odb.stamp]
+    set kept [string trim [read $file]]
+    close $file
+    if {$kept eq $stamp} {
+      puts "eco: step $step kept from an earlier run on the same inputs ($odb.odb)"
+      return 1
+    }
+  }
+  file delete -force $out/$odb.odb $out/$odb.misses $out/$odb.stamp
   set code [catch {exec timeout $limit env ECO_STEP=$step openroad -no_init -no_splash -exit \
     -threads $::env(NUM_CORES) -log $out/logs/eco_$step.log flow/mesquite_ttd/eco.tcl >@ stdout 2>@ stderr} message]
   if {$code || ![file exists $out/$odb.misses]} {
     puts "eco: step $step not kept: $message"
     return 0
   }
+  set file [open $out/$odb.stamp w]
+  puts $file $stamp
+  close $file
   return 1
 }
 
