@@ -338,7 +338,7 @@ foreach inst [$block_db getInsts] {
   set name [$inst getName]
   if {![$inst isPlaced] && [is_register $inst] && ([string match u_spine/u_part_bus/mid_* $name]
       || [string match u_spine/u_smp_fanout/mid_* $name] || [string match u_spine/u_beam_sum/mid_* $name])} {
-    lappend mid_registers $inst
+    lappend mid_registers [list $name $inst]
   }
 }
 # The station's registers spread along the axis over 60 um, bit by bit in name order. Gathered in one spot
@@ -347,7 +347,8 @@ foreach inst [$block_db getInsts] {
 set mid_span 60.0
 set count [llength $mid_registers]
 set index 0
-foreach register [lsort -dictionary $mid_registers] {
+foreach entry [lsort -dictionary -index 0 $mid_registers] {
+  set register [lindex $entry 1]
   set y [expr {round($mid_y + ($index + 0.5 - $count / 2.0) * $mid_span * $dbu / $count)}]
   place_register $register [expr {round($spine_axis * $dbu)}] $y
   incr index
@@ -362,12 +363,12 @@ foreach inst [$block_db getInsts] {
   set name [$inst getName]
   if {![$inst isPlaced] && [is_register $inst] && ([string match u_spine/u_beam_sum/band_row_* $name]
       || [string match u_spine/u_part_bus/row_ack* $name] || [string match u_spine/u_part_bus/row_rdata* $name])} {
-    lappend landing_registers $inst
+    lappend landing_registers [list $name $inst]
   }
 }
 set foot_x [expr {round($spine_axis * $dbu)}]
 set foot_y [expr {round([lindex $row_y 0] * $dbu) - $row_height}]
-foreach register [lsort -dictionary $landing_registers] {
-  place_register $register $foot_x $foot_y
+foreach entry [lsort -dictionary -index 0 $landing_registers] {
+  place_register [lindex $entry 1] $foot_x $foot_y
 }
 puts "floorplan: [llength $landing_registers] landing registers placed at the foot of the spine"
