@@ -103,12 +103,10 @@ proc distances {graph source} {
 # The detailed router leaves a net whose wire is FIXED as it stands, and reads a wire's non-default widths as the
 # layer's default, so the clock tree's wires are written again as FIXED before an ECO's route and as ROUTED after
 # it. The wire is decoded and encoded again in the same order, so that its data stay the same word for word; a
-# patch rectangle's offsets are read from the wire's data, which hold them after its operation.
-proc set_wire_type {net type} {
+# patch rectangle's offsets are read from the wire's data, which hold them after its operation. A path's item
+# holds its operation, layer, junction, rule and wire type.
+proc wire_read {net} {
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return
-  }
   set rects {}
   for {set index 0} {$index < [$wire length]} {incr index} {
     if {([$wire getOpcode $index] & 0x1f) == 14} {
@@ -121,11 +119,13 @@ proc set_wire_type {net type} {
   while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
       set item [list $op [$decoder getLayer] [expr {$op == $odb::dbWireDecoder_PATH ? "" : [$decoder getJunctionValue]}]]
+      set type [$decoder getWireType]
+      set rule ""
       if {[$decoder peek] == $odb::dbWireDecoder_RULE} {
         $decoder next
-        lappend item [$decoder getRule]
+        set rule [$decoder getRule]
       }
-      lappend ops $item
+      lappend ops [list {*}$item $rule $type]
     } elseif {$op == $odb::dbWireDecoder_POINT} {
       lappend ops [list $op [$decoder getJunctionId] {*}[lrange [$decoder getPoint] 0 1]]
     } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
@@ -145,23 +145,28 @@ proc set_wire_type {net type} {
       error "wire: operation $op of [$net getName] not read"
     }
   }
+  return $ops
+}
+
+# Writes the operations as the net's wire; every path takes the given wire type, or its own if none is given
+proc wire_write {net ops {type ""}} {
   set encoder [odb::dbWireEncoder]
-  $encoder begin $wire
+  $encoder begin [$net getWire]
   set made {}
   foreach item $ops {
     set args [lassign $item op]
-    if {$op == $odb::dbWireDecoder_PATH} {
-      lassign $args layer - rule
-      $encoder newPath $layer $type {*}$rule
-    } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
-      lassign $args layer junction rule
-      $encoder newPath [dict get $made $junction] $type {*}$rule
-    } elseif {$op == $odb::dbWireDecoder_SHORT} {
-      lassign $args layer junction rule
-      $encoder newPathShort [dict get $made $junction] $layer $type {*}$rule
-    } elseif {$op == $odb::dbWireDecoder_VWIRE} {
-      lassign $args layer junction rule
-      $encoder newPathVirtualWire [dict get $made $junction] $layer $type {*}$rule
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      lassign $args layer junction rule path_type
+      set path_type [expr {$type eq "" ? $path_type : $type}]
+      if {$op == $odb::dbWireDecoder_PATH} {
+        $encoder newPath $layer $path_type {*}$rule
+      } elseif {$op == $odb::dbWireDecoder_JUNCTION} {
+        $encoder newPath [dict get $made $junction] $path_type {*}$rule
+      } elseif {$op == $odb::dbWireDecoder_SHORT} {
+        $encoder newPathShort [dict get $made $junction] $layer $path_type {*}$rule
+      } else {
+        $encoder newPathVirtualWire [dict get $made $junction] $layer $path_type {*}$rule
+      }
     } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
       set args [lassign $args junction]
       dict set made $junction [$encoder addPoint {*}$args]
@@ -180,6 +185,65 @@ proc set_wire_type {net type} {
     }
   }
   $encoder end
+}
+
+proc set_wire_type {net type} {
+  if {[$net getWire] ne "NULL"} {
+    wire_write $net [wire_read $net] $type
+  }
+}
+
+# SHORT ENDS
+# The router can end a path with a step shorter than half the wire's width and an extension of its own, just
+# past a point that it passes straight through: r23's net6649 ran on M2 to x = 50.730 um with the default
+# extension and then 3 nm on with none. The database draws the first step's extension (to 50.739 um), but the
+# DEF lists the two steps as one path, whose middle point has no extension, and the GDS streamed from it ended
+# at 50.733 um (sign-off's gds/wires). Such a last step is written as a branch from the middle point, which
+# leaves the database's shapes as they were and makes the DEF draw them too. Returns the nets so written.
+proc split_short_ends {} {
+  set written {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ops [wire_read $net]
+    set out {}
+    set changed 0
+    set points {}
+    set rule ""
+    foreach item $ops {
+      set op [lindex $item 0]
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        lassign $item - layer - rule type
+        set points {}
+      } elseif {$op == $odb::dbWireDecoder_POINT_EXT && $rule eq "" && [llength $points] >= 2 &&
+                [lindex $points end 0] == $odb::dbWireDecoder_POINT} {
+        lassign [lindex $points end-1] - - ax ay
+        lassign [lindex $points end] - junction bx by
+        lassign $item - - cx cy ext
+        set straight [expr {($ax == $bx && $bx == $cx && ($by - $ay) * ($cy - $by) > 0) ||
+                            ($ay == $by && $by == $cy && ($bx - $ax) * ($cx - $bx) > 0)}]
+        if {$straight && abs($cx - $bx) + abs($cy - $by) + $ext < [$layer getWidth] / 2} {
+          lappend out [list $odb::dbWireDecoder_JUNCTION $layer $junction "" $type]
+          set changed 1
+        }
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        # The path goes on from the via, at its last point, on the via's other layer
+        set via [lindex $item 2]
+        set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+        set points [lrange $points end end]
+      }
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend points $item
+      }
+      lappend out $item
+    }
+    if {$changed} {
+      wire_write $net $out
+      lappend written [$net getName]
+    }
+  }
+  return $written
 }
 
 # The wire's words and operations, each operation without its wire type

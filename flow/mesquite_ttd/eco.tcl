@@ -626,6 +626,8 @@ switch $step {
     lassign [misses "routed"] setup hold electrical
     # Routing the whole top again takes most of an hour, so the routed database stands when nothing misses
     if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+      set written [split_short_ends]
+      puts "eco: [llength $written] nets' short last steps written as branches: [join $written {, }]"
       write_db $out/eco.odb
     } else {
       if {![run_step full eco_round1 7200]} {
@@ -690,6 +692,8 @@ switch $step {
     }
     puts "eco: $count nets routed again"
     detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set written [split_short_ends]
+    puts "eco: [llength $written] nets' short last steps written as branches: [join $written {, }]"
     finish eco_round1
   }
   mend {
@@ -763,6 +767,8 @@ switch $step {
     if {[llength $moved]} {
       error "eco: the split step's route changed the wires of clock nets [join $moved {, }]"
     }
+    set written [split_short_ends]
+    puts "eco: [llength $written] nets' short last steps written as branches: [join $written {, }]"
     # The router writes its markers only when some are left
     if {[file exists $out/reports/eco_split_drc.rpt] && [file size $out/reports/eco_split_drc.rpt] > 0} {
       error "eco: the split step's route left violations ($out/reports/eco_split_drc.rpt)"
