@@ -3,14 +3,18 @@
 #   full  (route.odb): setup, hold, slew and load repaired, every signal wire routed again (eco_round1.odb)
 #   mend  (eco_round1.odb): what the round leaves, mended by threshold swaps alone, which keep every wire (eco_mend.odb)
 #   split (eco_mend.odb): each wire whose slew the swaps leave over the limit less a margin gets a repeater halfway
-#         along its routed path, and only the nets of those repeaters are routed again (eco_split.odb)
+#         along its routed path, and only the nets of those repeaters are routed again (eco_split_route.odb)
+#   split_swaps (eco_split_route.odb): the same swaps on the split's route (eco_split.odb)
+# A database is written before its extraction, never after: OpenROAD's extraction orders the wires again and
+# leaves out the router's patch rectangles (on r21b's database, 25,160 before and 0 after), and r23's split,
+# written after it, broke the LEF's minimum area 18,009 times at sign-off (M2 to M6).
 # A round that routes again only the nets of the changed cells has failed three times: in r08 (the partition's
 # ECO; the router stopped with checkConnectivity on dozens of nets), in r16 (588,468 violations at 80% of the
 # router's first pass after 32 minutes, where a full route has about 2,000; stopped) and in r21, with the nets
 # whose pins changed routed again as well (1,025 nets given; 860,827 violations after the first pass, then the
 # router stopped with checkConnectivity on 1,463 nets). The detailed router takes on the whole routed block.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "check"}]
-set inputs {check route full route mend eco_round1 split eco_mend}
+set inputs {check route full route mend eco_round1 split eco_mend split_swaps eco_split_route}
 if {![dict exists $inputs $step]} {
   error "eco: unknown step $step"
 }
@@ -624,11 +628,10 @@ switch $step {
     extract_routed eco_route
     report_check_types -max_slew -max_capacitance -max_fanout -violators
     lassign [misses "routed"] setup hold electrical
-    # Routing the whole top again takes most of an hour, so the routed database stands when nothing misses
+    # Routing the whole top again takes most of an hour, so the routed database stands when nothing misses. It
+    # is copied, as this session's has been extracted; its short last steps are then as the route left them.
     if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
-      set written [split_short_ends]
-      puts "eco: [llength $written] nets' short last steps written as branches: [join $written {, }]"
-      write_db $out/eco.odb
+      file copy -force $out/route.odb $out/eco.odb
     } else {
       if {![run_step full eco_round1 7200]} {
         error "eco: the repair round did not end"
@@ -644,7 +647,7 @@ switch $step {
       # It is kept only if its route ends clean, it mends misses and it costs no setup or hold under zero;
       # otherwise the swaps' database stands, with its misses, for sign-off to judge
       if {$electrical > 0} {
-        if {[run_step split eco_split 7200]} {
+        if {[run_step split eco_split_route 7200] && [run_step split_swaps eco_split 3600]} {
           set file [open $out/eco_split.misses]
           lassign [read $file] split_setup split_hold split_electrical
           close $file
@@ -773,9 +776,10 @@ switch $step {
     if {[file exists $out/reports/eco_split_drc.rpt] && [file size $out/reports/eco_split_drc.rpt] > 0} {
       error "eco: the split step's route left violations ($out/reports/eco_split_drc.rpt)"
     }
-    # The router takes on every net of the block, so what its new wires move is mended by the same swaps. Its
-    # route of r22 left two of the clock trunk's nets open without a marker, which only the extraction shows.
-    finish eco_split
+    # The router takes on every net of the block, so what its new wires move is mended by the same swaps, in a
+    # step of their own on the database as routed. Its route of r22 left two of the clock trunk's nets open
+    # without a marker, which only the extraction shows.
+    finish eco_split_route
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
@@ -786,6 +790,17 @@ switch $step {
       puts $annotation
       error "eco: the split step's route left $partial nets partly unrouted"
     }
+  }
+  split_swaps {
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_split_route.spef
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+    foreach corner $corners {
+      read_spef -corner $corner $out/eco_split_route.spef
+    }
+    misses "before the swaps"
     swaps eco_split
   }
   default {
