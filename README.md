@@ -15,9 +15,14 @@ flat spine, with the top level `mesquite_ttd`.
 
 Not signed off. The partition `ttd_part` is signed off. The top
 `mesquite_ttd` was last recorded OPEN on r21b with two slews over the limit
-and the command's M4.W.3 row. r22 (runs/r22_split_wires.rst) mends the two
-slews, also at sign-off, but its route left two clock trunk nets open, so
-r21b stays the best layout.
+and the command's M4.W.3 row. The fifth attempt at the slews, r23
+(runs/r23_fixed_clock_wires.rst), splits the two long wires again with the
+clock tree's wires held FIXED through the route. Its sign-off (r23b) passed
+electrical, parasitics, slack, LVS and IR drop but failed `routing`, because
+the ECO had written its database after OpenROAD's extraction, which drops the
+router's minimum-area patches. r23c, the same step with the database written
+before the extraction (commit 6a85253), was in its sign-off run when this
+landed; r21b stays the recorded layout until r23c's run is recorded.
 
 - `ttd_part`: `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS
   on the routed layout of r14 (recorded at commit 58177a3, again at 36cf33c),
@@ -38,7 +43,8 @@ r21b stays the best layout.
     It puts a repeater halfway along each routed wire that is still over
     304 ps and routes the block again from its wires. Sign-off of r22 finds
     no slew over the limit, but two clock trunk nets open after that route
-    (`clknet_trunk_4`, `clknet_trunkdown_2`), so the row stays open;
+    (`clknet_trunk_4`, `clknet_trunkdown_2`). The fifth, r23, holds the
+    clock tree's wires FIXED through that route; see the status above;
   - drc: M4.W.3, 2,460 markers, every one within 20 um of the die's west or
     east edge, on the M4 of the partitions' vias onto their SRAMs' supply
     pins. This row is the command's (a `tool:` row): the top's DRC draws the
@@ -82,7 +88,7 @@ flow) and the own checks' on the same layout.
 | Static IR drop, both levels | 2.5% | 2.37% VDD (the top 2.20% to the pins of u_part5, the partition 0.17%), 2.29% VSS | r21b, r14, scripts/ir_split.py |
 | Clock slew at TT | 60 ps | partition 32.4 ps; top 54.3 ps | r14, r21b (sign-off) |
 | Port registers' clock, SS, TT, FF | within 5% of the period (44.4 ps) of the mean | 36.6, 38.8 and 41.2 ps | r21b (sign-off) |
-| Data slew | 320 ps | partition passes; top 336.4 ps and 321.5 ps on 2 pins (open); none over in r22, whose route left two clock nets open | r14, r21b, r22 (sign-off) |
+| Data slew | 320 ps | partition passes; top 336.4 ps and 321.5 ps on 2 pins (open); none over in r22, whose route left two clock nets open, nor in r23b, whose database had lost its patches | r14, r21b, r22, r23b (sign-off) |
 | Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` (r21b sign-off) |
 | Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` in r21b's sign-off run, scripts/lane_latency.py |
 | Latency spread over 32 lanes | 0 | 0 | same |
