@@ -631,23 +631,21 @@ scripts/lane_latency.py):
 Open items
 ----------
 
-The block is not signed off. The top's whole sign-off run on r21b (its
-record, runs/r21_hold_patch.rst) gives SIGNOFF OPEN. Setup, hold, the port
-registers' clock window, IR drop, LVS and the partitions' budgets are met,
-and two items stay open in signoff/pending:
+The block is not signed off. The top's whole sign-off run on r23c (its
+record, runs/r23_fixed_clock_wires.rst) gives SIGNOFF OPEN. Setup, hold, the
+slew limit, the port registers' clock window, routing, IR drop, LVS and the
+partitions' budgets are met, and one item stays open in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (r21b)
+     - Figure (r23c)
      - What chip top sees
-   * - Slew
-     - 2 repeater inputs on the samples' hop north out of the band, 336.4 ps
-       and 321.5 ps at SS against 320 ps
-     - nothing at the ports; an internal hop with +17.3 ps of setup at SS
    * - DRC M4.W.3
-     - 2,460 markers on the partitions' SRAM vias, every one within 20 um of
-       the west or east edge
+     - 2,460 markers on the partitions' SRAM vias
      - a fault of the sign-off command's view of the SRAMs (a ``tool:`` row);
        the project's own via check passes
+
+A clean-checkout ``make signoff`` of the same files has not yet run to its
+end.

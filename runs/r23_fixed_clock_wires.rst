@@ -157,3 +157,37 @@ violations at 20:19, and ``split_short_ends`` found no short last step in its
 database as routed: ``net6649``'s single path of r23 was made by the
 extraction's ordering of the wire too, and the routed wire has it as
 separate paths.
+
+Sign-off of r23c
+~~~~~~~~~~~~~~~~
+
+The split step and ``split_swaps`` ended at 20:23 and 20:25 (setup +16.0 ps,
+hold +1.2 ps, no slew or load miss, no cell swapped). The final stage read
+setup +16.0 ps and hold +1.2 ps. ``signoff run signoff/mesquite_ttd.toml
+--record``, started at 20:28 on commit 6a85253 with r23c's views in place and
+without the electrical row in signoff/pending, ended at 21:46:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 116 s
+         slew/func/SS: 0 pins over; worst u_spine/u_smp_fanout/wire4740/A 0.3 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 118 s
+   PASS  routing      6 of 6 items passed, 1694 s
+   PASS  lvs          7 of 7 items passed, 1782 s
+   PASS  ir           2 of 2 items passed, 2176 s
+   OPEN  drc          3 of 4 items passed, 4658 s
+         fail rule/M4.W.3: 2460 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   SIGNOFF OPEN mesquite_ttd (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+
+Recorded figures (runs/signoff.csv): setup +17.3 ps, hold +1.2 ps, 648.4 mW,
+587,343 um of wire. The port registers' clock lies within 36.6, 38.8 and
+41.2 ps of the mean at SS, TT and FF (window 44.4 ps), the clock slew at TT
+is 54.3 ps, and the static drop 1.87% on VDD and 1.89% on VSS. The electrical
+row is out of signoff/pending; the M4.W.3 row, the command's, is the only one
+left.
+
+Own checks on r23c, by hand: scripts/ir_split.py (2.369% VDD, 2.289% VSS
+across both levels, PASS) and scripts/lane_latency.py (all 32 lanes at 25
+cycles, PASS) on the run's reports; flat timing in ``func`` at SS and FF and
+in ``shift`` at SS passed with the port budgets of all eight instances when
+this was written, and the rest were running.

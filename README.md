@@ -9,59 +9,55 @@ pointing updates that arrive every 1,024 samples. The design is eight mirrored
 hardened partitions (`ttd_part`, four channels and five SRAMs each) around a
 flat spine, with the top level `mesquite_ttd`.
 
-![Routed top level of r21b: eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
+![Routed top level of r23c: eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
 
 ## Status
 
 Not signed off. The partition `ttd_part` is signed off. The top
-`mesquite_ttd` was last recorded OPEN on r21b with two slews over the limit
-and the command's M4.W.3 row. The fifth attempt at the slews, r23
-(runs/r23_fixed_clock_wires.rst), splits the two long wires again with the
-clock tree's wires held FIXED through the route. Its sign-off (r23b) passed
-electrical, parasitics, slack, LVS and IR drop but failed `routing`, because
-the ECO had written its database after OpenROAD's extraction, which drops the
-router's minimum-area patches. r23c, the same step with the database written
-before the extraction (commit 6a85253), was in its sign-off run when this
-landed; r21b stays the recorded layout until r23c's run is recorded.
+`mesquite_ttd` is recorded SIGNOFF OPEN on r23c, whose only open row is the
+sign-off command's M4.W.3 row (a `tool:` row). Both are on layouts of the
+main build folder; the clean-checkout `make signoff` of issue 9 has not yet
+run to its end (its partition is built, its top was stopped in the route).
 
 - `ttd_part`: `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS
   on the routed layout of r14 (recorded at commit 58177a3, again at 36cf33c),
   and its whole run gives SIGNOFF PASS again on r20's and on r21's layouts,
   each built from an empty build folder and equal to r14's (r21's run started
   at commit f03dc59). Its release run gives SIGNOFF PASS (30 checks).
-- `mesquite_ttd`: the last recorded run is on r21b, the layout of commit
-  0fc5b62 (runs/r21_hold_patch.rst): `signoff run signoff/mesquite_ttd.toml
-  --record` gives SIGNOFF OPEN (28 checks passed, started at commit
-  f15e60b), with the two rows of signoff/pending open. Setup and hold are
-  met in both modes at SS, TT and FF, as are the port registers' clock window, LVS, IR drop, the grid,
-  the bench, equivalence and the gate-level runs. Open:
-  - electrical: two repeater inputs on the samples' hop north out of the
-    band, `u_smp_fanout/wire2928/A` at 336.4 ps and `wire3327/A` at 321.5 ps
-    at SS against 320 ps. Three attempts (r15's second full route, r20c's
-    estimate of the ECO's own nets, r21's threshold swaps) left 10, 3 and 2
-    such pins. The fourth, r22, is the ECO's new split step (commit 43f7858).
-    It puts a repeater halfway along each routed wire that is still over
-    304 ps and routes the block again from its wires. Sign-off of r22 finds
-    no slew over the limit, but two clock trunk nets open after that route
-    (`clknet_trunk_4`, `clknet_trunkdown_2`). The fifth, r23, holds the
-    clock tree's wires FIXED through that route; see the status above;
-  - drc: M4.W.3, 2,460 markers, every one within 20 um of the die's west or
-    east edge, on the M4 of the partitions' vias onto their SRAMs' supply
-    pins. This row is the command's (a `tool:` row): the top's DRC draws the
-    SRAMs inside the partition's GDS as nothing, while the partition's own
-    run draws them as their LEF pins, and every such via lies within a pin.
-    The project's scripts/check_macro_vias.py stands in and passes on the
-    partition (1,104 vias within the pins); it is seen to fail on a via moved
-    48 nm off its pin (`make own-checks-fault`).
-- Own checks on r21b (the commands of `make own-checks`, run one at a time
-  beside the sign-off run; each is seen to fail with `make own-checks-fault`): flat timing of both routed levels passes in `func` and
-  `shift` at SS and FF (worst setup +17.3 ps, worst hold +1.2 ps), and
-  scripts/port_budgets.tcl passes on all eight instances in both modes.
-  The floorplan, scan, SLVT and utilization checks pass at both levels,
-  every lane measures 25 cycles in the bench's workload and impulse runs,
-  scripts/ir_split.py finds 2.37% VDD and 2.29% VSS across both levels, and
-  check_macro_vias passes. The scan shift simulation passes through all six
-  chains of the partition's final netlist and all 52 of the top's.
+- `mesquite_ttd`: the last recorded run is on r23c (runs/r23_fixed_clock_wires.rst):
+  r21b's routed top with its two long sample wires split by the ECO's split
+  step, the clock tree's wires held FIXED through the route, and the database
+  written before the extraction (commit 6a85253). `signoff run
+  signoff/mesquite_ttd.toml --record` gives SIGNOFF OPEN (29 checks passed,
+  started at 20:28 on commit 6a85253 with r23c's views in place). Setup and
+  hold are met in both modes at SS, TT and FF, as are the slew limit (worst
+  300 ps at SS against 320 ps), the port registers' clock window, routing,
+  LVS, IR drop, the grid, the bench, equivalence and the gate-level runs.
+  Open:
+  - drc: M4.W.3, 2,460 markers on the M4 of the partitions' vias onto their
+    SRAMs' supply pins. This row is the command's (a `tool:` row): the top's
+    DRC draws the SRAMs inside the partition's GDS as nothing, while the
+    partition's own run draws them as their LEF pins, and every such via lies
+    within a pin (seen on r21, every marker within 20 um of the die's west or
+    east edge; on r23c the count alone was read). The project's
+    scripts/check_macro_vias.py stands in and passes on the partition (1,104
+    vias within the pins); it is seen to fail on a via moved 48 nm off its
+    pin (`make own-checks-fault`).
+  - The slews took five attempts: r15's second full route, r20c's estimate of
+    the ECO's own nets and r21's threshold swaps left 10, 3 and 2 pins over
+    the limit; r22's split step mended them but opened two clock trunk nets;
+    r23 held the clock wires FIXED, and r23b lost the router's patches to a
+    database written after the extraction; r23c closes the row.
+- Own checks on r23c (run one at a time by hand, beside or after the sign-off
+  run; each is seen to fail with `make own-checks-fault`): flat timing of
+  both routed levels and scripts/port_budgets.tcl on all eight instances
+  pass in `func` and `shift` at SS and FF; scripts/check_floorplan.py passes
+  on the top; scripts/ir_split.py finds 2.37% VDD and 2.29% VSS across both
+  levels; every lane measures 25 cycles (scripts/lane_latency.py). The scan
+  shift simulation passed through all 52 of the top's chains on r23b's final
+  netlist (the same three split cells by the same names as r23c, and no swap
+  in either); it was not run again on r23c's. The partition's checks stand
+  from r21.
 - CI runs at every landing: the model's tests, the cases regenerated equal,
   `signoff run --only lock,design,bench,coverage,mutants` at both levels,
   the partition's flow through placement with the floorplan check, `signoff
@@ -73,36 +69,36 @@ sums, update broadcast and resets (doc/specification.rst, RTL freeze).
 
 Figures of `ttd_part` are sign-off's on r14 (runs/signoff.csv, recorded at
 commit 58177a3 and again at 36cf33c with equal figures); r20 and r21 equal
-them. Figures of `mesquite_ttd` are sign-off's on r21b (runs/signoff.csv,
-recorded in the run started at commit f15e60b on the layout of 0fc5b62's
-flow) and the own checks' on the same layout.
+them. Figures of `mesquite_ttd` are sign-off's on r23c (runs/signoff.csv,
+recorded in the run started at commit 6a85253 on r23c's layout) and the own
+checks' on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +21.0 ps; top +17.3 ps | r14, r21b (sign-off) |
-| Hold, SS and FF | WNS >= 0 | partition +7.1 ps; top +1.7 ps at SS, +1.2 ps at FF | r14, r21b (sign-off) |
-| Flat timing, both levels | WNS >= 0 | setup +17.3 ps at SS; hold +1.7 ps at SS, +1.2 ps at FF; met in both modes | r21b, scripts/flat_timing.tcl |
-| Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | met in both modes at SS and FF; earliest input +4.5 ps at FF (u_part7, smp_in[0]); scan ports up to 2.77 ns in shift | r21b, scripts/port_budgets.tcl |
+| Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +21.0 ps; top +17.3 ps | r14, r23c (sign-off) |
+| Hold, SS and FF | WNS >= 0 | partition +7.1 ps; top +1.2 ps | r14, r23c (sign-off) |
+| Flat timing, both levels | WNS >= 0 | setup +17.3 ps at SS; hold +1.7 ps at SS, +1.2 ps at FF; met in both modes | r23c, scripts/flat_timing.tcl |
+| Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | met in both modes at SS and FF; earliest input +4.5 ps at FF (u_part7, smp_in[0]); scan ports up to 2.77 ns in shift | r23c, scripts/port_budgets.tcl |
 | Static IR drop, partition | 0.4% | 0.17% VDD, 0.40% VSS | r14 |
-| Static IR drop, top | 2.1% | 1.87% VDD, 1.89% VSS | r21b (sign-off) |
-| Static IR drop, both levels | 2.5% | 2.37% VDD (the top 2.20% to the pins of u_part5, the partition 0.17%), 2.29% VSS | r21b, r14, scripts/ir_split.py |
-| Clock slew at TT | 60 ps | partition 32.4 ps; top 54.3 ps | r14, r21b (sign-off) |
-| Port registers' clock, SS, TT, FF | within 5% of the period (44.4 ps) of the mean | 36.6, 38.8 and 41.2 ps | r21b (sign-off) |
-| Data slew | 320 ps | partition passes; top 336.4 ps and 321.5 ps on 2 pins (open); none over in r22, whose route left two clock nets open, nor in r23b, whose database had lost its patches | r14, r21b, r22, r23b (sign-off) |
-| Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` (r21b sign-off) |
-| Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` in r21b's sign-off run, scripts/lane_latency.py |
+| Static IR drop, top | 2.1% | 1.87% VDD, 1.89% VSS | r23c (sign-off) |
+| Static IR drop, both levels | 2.5% | 2.37% VDD (the top 2.20% to the pins of u_part5, the partition 0.17%), 2.29% VSS | r23c, r14, scripts/ir_split.py |
+| Clock slew at TT | 60 ps | partition 32.4 ps; top 54.3 ps | r14, r23c (sign-off) |
+| Port registers' clock, SS, TT, FF | within 5% of the period (44.4 ps) of the mean | 36.6, 38.8 and 41.2 ps | r23c (sign-off) |
+| Data slew | 320 ps | partition passes; top 300 ps worst at SS, none over | r14, r23c (sign-off) |
+| Throughput | 1 beam sample per cycle | 1.0 | bench `test=workload` (r23c sign-off) |
+| Latency at zero delay | at most 28 cycles | 25 cycles on every lane (23 before the mid-spine station) | bench `test=impulse`, `test=workload` in r23c's sign-off run, scripts/lane_latency.py |
 | Latency spread over 32 lanes | 0 | 0 | same |
 | Mutants caught | 26 of 30, 14 of 20 | partition 29/30, 20/20; top 29/30, 18/20 | sign-off (r14, r21b) |
 | Coverage | 90% lines and branches | pass at both levels | sign-off (r14, r21b) |
 | Partition size | about 27,000 cells (limit 81,000 synthesized) | 72,272 synthesized, 77,333 routed | r14 |
 | Partition outline | at most 22,420 um2 | 22,416.5 um2 | r14 |
 | Partition utilization | 53% in the final layout | 53.9% routed | r14 |
-| SLVT share | at most 28% | partition 25.4%, top 9.5% | r14, r21b |
+| SLVT share | at most 28% | partition 25.4%, top 9.5% | r14, r23c |
 | Partition power | | 78.4 mW on the workload | r14 |
 | Scan chains | at most 1,500 flops, no chain across an instance | 48 partition chains of 1,055 to 1,056 flops; spine chains of 988 to 989 and 138 | r14, r21b, scripts/check_floorplan.py |
 | Channels between partitions | at most 12 um | 2.2 um | r21b, scripts/check_floorplan.py |
-| DRC, LVS | clean | LVS clean at both levels; DRC: partition's sample clean; top: M4.W.3 2,460 markers on the partitions' SRAM vias (the command's, a `tool:` row), nothing else | r14, r21b |
-| Top power | | 648.4 mW on the workload | r21b (sign-off) |
+| DRC, LVS | clean | LVS and routing clean at both levels; DRC: partition's sample clean; top: M4.W.3 2,460 markers on the partitions' SRAM vias (the command's, a `tool:` row), nothing else | r14, r23c |
+| Top power | | 648.4 mW on the workload | r23c (sign-off) |
 
 ## Layout of the repository
 
