@@ -188,6 +188,8 @@ left.
 
 Own checks on r23c, by hand: scripts/ir_split.py (2.369% VDD, 2.289% VSS
 across both levels, PASS) and scripts/lane_latency.py (all 32 lanes at 25
-cycles, PASS) on the run's reports; flat timing in ``func`` at SS and FF and
-in ``shift`` at SS passed with the port budgets of all eight instances when
-this was written, and the rest were running.
+cycles, PASS) on the run's reports; flat timing of both routed levels passes
+in ``func`` and ``shift`` at SS and FF, with scripts/port_budgets.tcl passing
+on all eight instances in each; scripts/check_floorplan.py passes on the
+top. The scan shift simulation passed through all 52 of the top's chains on
+r23b's final netlist and was not run again on r23c's.

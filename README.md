@@ -96,7 +96,7 @@ checks' on the same layout.
 | SLVT share | at most 28% | partition 25.4%, top 9.5% | r14, r23c |
 | Partition power | | 78.4 mW on the workload | r14 |
 | Scan chains | at most 1,500 flops, no chain across an instance | 48 partition chains of 1,055 to 1,056 flops; spine chains of 988 to 989 and 138 | r14, r21b, scripts/check_floorplan.py |
-| Channels between partitions | at most 12 um | 2.2 um | r21b, scripts/check_floorplan.py |
+| Channels between partitions | at most 12 um | 2.2 um | r23c, scripts/check_floorplan.py |
 | DRC, LVS | clean | LVS and routing clean at both levels; DRC: partition's sample clean; top: M4.W.3 2,460 markers on the partitions' SRAM vias (the command's, a `tool:` row), nothing else | r14, r23c |
 | Top power | | 648.4 mW on the workload | r23c (sign-off) |
 
