@@ -647,5 +647,9 @@ partitions' budgets are met, and one item stays open in signoff/pending:
      - a fault of the sign-off command's view of the SRAMs (a ``tool:`` row);
        the project's own via check passes
 
-A clean-checkout ``make signoff`` of the same files has not yet run to its
-end.
+A clean-checkout ``make signoff`` (r24, of commit d6b8d30, whose top
+floorplan places two register groups in name order and so lays the top out
+anew) has not yet run to its end (runs/r24_clean_checkout.rst). Its
+partition equals r14's, views byte for byte the committed ones; its top's
+figures are not read yet, and the figures above stay r23c's until they
+are.

@@ -538,11 +538,34 @@ was not reached or not measured.
      - 2,460 (M4.W.3)
      - 19,364
      - 3,261
+   * - r24
+     - ``ttd_part``
+     - d6b8d30 (clean checkout)
+     - final
+     - +21.0
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - 77,333
+     - 10,021
+   * - r24
+     - ``mesquite_ttd``
+     - d6b8d30 (clean checkout)
+     - global route
+     - +29.5
+     - 0
+     - -5.1
+     - 0
+     - -
+     - 19,156
+     - 3,212
 
 r06's to r08's, r10's and r14's figures, and r15's sign-off row, are sign-off's own, with extracted parasitics
-(runs/r06_partition_routed_signoff.rst, runs/r07_partition_grid_and_macro_clocks.rst, runs/r08_partition_eco_signoff.rst, runs/r10_top_routed_signoff.rst). r09 is in runs/r09_top_clock_balance.rst, r11 to r13 in runs/r11_top_grid_and_hops.rst (r12 and r13 from the flow's own extraction of the routed top, before its ECO), r14 and r15 in runs/r14_budgets_and_mid_station.rst (r15 from the flow's own extraction of the routed top, before and after its ECO; the first row's cells and area are the global-route stage's); r15's sign-off row and r16 and r17 in runs/r16_routed_clock_targets.rst (r16's routed row from the ECO's extraction, read after the SDC). r19 to r19c, with the mid-spine station of the samples and partial sums, are in runs/r19_mid_spine_station.rst; r20, both levels built again from an empty build folder on a new machine, in runs/r20_rebuild.rst; r21, both built again, with the top's ECO patch round that failed, its full round and the threshold swaps of r21a and r21b, in runs/r21_hold_patch.rst (r21a's and r21b's sign-off rows are sign-off's own); r22, r21's routed top with its long wires split, in runs/r22_split_wires.rst. r23 to r23c, the split again with the clock tree's wires held FIXED, are in runs/r23_fixed_clock_wires.rst (r23c's row is sign-off's own). r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
+(runs/r06_partition_routed_signoff.rst, runs/r07_partition_grid_and_macro_clocks.rst, runs/r08_partition_eco_signoff.rst, runs/r10_top_routed_signoff.rst). r09 is in runs/r09_top_clock_balance.rst, r11 to r13 in runs/r11_top_grid_and_hops.rst (r12 and r13 from the flow's own extraction of the routed top, before its ECO), r14 and r15 in runs/r14_budgets_and_mid_station.rst (r15 from the flow's own extraction of the routed top, before and after its ECO; the first row's cells and area are the global-route stage's); r15's sign-off row and r16 and r17 in runs/r16_routed_clock_targets.rst (r16's routed row from the ECO's extraction, read after the SDC). r19 to r19c, with the mid-spine station of the samples and partial sums, are in runs/r19_mid_spine_station.rst; r20, both levels built again from an empty build folder on a new machine, in runs/r20_rebuild.rst; r21, both built again, with the top's ECO patch round that failed, its full round and the threshold swaps of r21a and r21b, in runs/r21_hold_patch.rst (r21a's and r21b's sign-off rows are sign-off's own); r22, r21's routed top with its long wires split, in runs/r22_split_wires.rst. r23 to r23c, the split again with the clock tree's wires held FIXED, are in runs/r23_fixed_clock_wires.rst (r23c's row is sign-off's own). r24, the clean-checkout ``make signoff`` of d6b8d30, is in runs/r24_clean_checkout.rst (its rows are the flow's estimates; the run had not ended at its record's landing). r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).
 
 The top's cell counts are the spine's own cells; the partitions are counted in
 their own rows. runs/layout_top.png is drawn by scripts/placement_picture.py
-(`make picture`) from the routed top of r15 and the partition of r14;
+(`make picture`) from the routed top of r21b and the partition of r14
+(r23c moved only its three split cells, which the picture does not show apart);
 runs/layout_part.png is the routed partition of r14 (scripts/partition_picture.py).

@@ -9,15 +9,19 @@ pointing updates that arrive every 1,024 samples. The design is eight mirrored
 hardened partitions (`ttd_part`, four channels and five SRAMs each) around a
 flat spine, with the top level `mesquite_ttd`.
 
-![Routed top level of r23c: eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
+![Routed top level of r21b (r23c differs only in three split cells): eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
 
 ## Status
 
 Not signed off. The partition `ttd_part` is signed off. The top
 `mesquite_ttd` is recorded SIGNOFF OPEN on r23c, whose only open row is the
-sign-off command's M4.W.3 row (a `tool:` row). Both are on layouts of the
-main build folder; the clean-checkout `make signoff` of issue 9 has not yet
-run to its end (its partition is built, its top was stopped in the route).
+sign-off command's M4.W.3 row (a `tool:` row). Both are on layouts of
+earlier build folders, which went with a replaced machine. The
+clean-checkout `make signoff` of issue 9 (r24, runs/r24_clean_checkout.rst,
+commit d6b8d30) has not yet run to its end: it needs about ten hours, more
+than one session, and goes on from its saved stages. Its partition came out
+equal to r14's (views byte for byte the committed ones); its top was in
+detailed route when this was written, and none of its top figures is read.
 
 - `ttd_part`: `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS
   on the routed layout of r14 (recorded at commit 58177a3, again at 36cf33c),
