@@ -31,8 +31,8 @@ Times
      - 3 h 28 min (22:25 to 01:53)
    * - ``mesquite_ttd``
      - synthesis 1 min; floorplan to global route 29 min; detailed route
-       started at 02:25, and at 03:55 was in its 27th iteration with 9
-       violations left (r20's ended with 3, which the ECO's route cleared)
+       2 h 7 min (02:23 to 04:30), ending in its 60th iteration with 0
+       violations and 582,704 um of wire; the ECO stage started at 04:30
      - (going on at the landing of this record)
 
 The partition
@@ -71,9 +71,7 @@ The top to global route
 What is left
 ------------
 
-The top's detailed route (if the session stops before it ends, the next
-run of the command starts the route stage again from the saved global
-route), its ECO stage (check, full round, threshold
+The top's ECO stage (check, full round, threshold
 swaps, the split of the long sample wires and its swaps), the final stage,
 the top's GDS and views, sign-off of both levels with ``--record``, and the
 own checks. None of the top's sign-off figures is read yet; the README's

@@ -20,8 +20,9 @@ earlier build folders, which went with a replaced machine. The
 clean-checkout `make signoff` of issue 9 (r24, runs/r24_clean_checkout.rst,
 commit d6b8d30) has not yet run to its end: it needs about ten hours, more
 than one session, and goes on from its saved stages. Its partition came out
-equal to r14's (views byte for byte the committed ones); its top was in
-detailed route when this was written, and none of its top figures is read.
+equal to r14's (views byte for byte the committed ones); its top routed
+with 0 violations and was in its ECO stage when this was written; none of
+its top sign-off figures is read.
 
 - `ttd_part`: `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS
   on the routed layout of r14 (recorded at commit 58177a3, again at 36cf33c),
