@@ -296,7 +296,13 @@ Resets of one domain
 Core reset alone (``rst_n`` low, ``ring_clk`` running):
 
 * ``pnt_ready`` is low, both update slots are emptied, and the timebase,
-  accumulators and all registers return to their reset values;
+  accumulators and all registers return to their reset values. ``pnt_ready``
+  changes only after a rising edge of ``clk``. It falls at the first rising
+  edge after ``rst_n`` falls, or at the second when ``rst_n`` falls so late in
+  the cycle that its path through the synchronizer, which the SDC bounds by
+  one ``clk`` period, misses the first. It rises at the third rising edge after ``rst_n`` rises,
+  one cycle after the synchronized reset is released, so the first update is
+  taken at the fourth;
 * the core raises a reset flag that crosses to the ring side through two
   flops, and holds it until the ring side has returned an acknowledge of it
   and the core reset has ended, so that a core reset shorter than a

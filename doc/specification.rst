@@ -411,7 +411,9 @@ Pointing control
 is accepted in a cycle in which ``pnt_valid`` and ``pnt_ready`` are both high.
 ``pnt_ctrl`` holds two updates: one waiting for its switch sample (slot W) and
 one queued (slot Q). An accepted update enters Q. ``pnt_ready`` is high when
-the core is out of reset and Q is empty at the start of the cycle.
+Q is empty at the start of the cycle, except while the port is held in reset.
+The port's reset is the synchronized core reset taken by one more ``clk``
+flop, which both empties Q and gates ``pnt_ready``.
 
 In any cycle in which Q is full and W is empty, the update moves from Q to W.
 Call the timebase of that cycle ``t_d``. At the move:

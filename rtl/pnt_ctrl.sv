@@ -30,6 +30,7 @@ module pnt_ctrl (
   logic [17:0] queue_v;
   logic [17:0] queue_u;
   logic        accept;
+  logic        port_live;
   logic        move;
 
   logic [21:0] move_time;
@@ -85,8 +86,16 @@ module pnt_ctrl (
       queue <= pnt_data;
   end
 
+  // The port's own reset is the core reset taken by one clk flop, which
+  // both clears the slot and gates ready: ready falls at the edge at which
+  // the port stops taking updates, and rises at the edge after which it
+  // takes them again, so it changes only after a rising edge of clk.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    port_live <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_live) begin
       queue_full <= 1'b0;
       queue_free <= 1'b1;
     end else begin
@@ -95,10 +104,7 @@ module pnt_ctrl (
     end
   end
 
-  // Ready is gated by the synchronized reset, which asserts without a
-  // clock, so no update is taken at the first edge in reset, and ready is
-  // already high in the first cycle after it.
-  assign pnt_ready = queue_free && rst_n;
+  assign pnt_ready = queue_free && port_live;
 
   // MOVE TO THE WAITING SLOT
   // The queued slot takes a new update at the end of step 1 at the
