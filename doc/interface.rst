@@ -78,7 +78,9 @@ the spine edge.
      - Meaning
    * - ``clk``, ``rst_n``
      - in
-     - clock; synchronous reset, active low
+     - clock; synchronous reset, active low. A configuration access and a
+       broadcast beat are taken from the first cycle in which ``rst_n``
+       stands high at the pin
    * - ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - in / out
      - six scan chains
@@ -125,12 +127,13 @@ An update is six consecutive beats with ``pt_valid`` high:
      - ``bin`` in bits 21:16, ``casc`` in bits 15:0
 
 ``pt_apply`` is high for one cycle, at least 220 cycles after the last beat.
-The geometry results are ready 150 cycles after the last beat stands on the
-pins, and a ``pt_apply`` that comes earlier is ignored.
+A ``pt_apply`` less than 150 cycles after the last beat is ignored, and the
+broadcast waits for its own. One from 150 to 219 cycles after it is not
+allowed.
 The sample that stands on ``smp_in`` in the cycle in which ``pt_apply`` stands
 on its pin is the partition's switch sample: it is the first processed with the
-new delay and phase. A second broadcast never starts before the ``pt_apply`` of
-the first. A ``pt_apply`` with no broadcast since the last one is ignored.
+new delay and phase. A second broadcast never starts before the first has taken
+its ``pt_apply``. A ``pt_apply`` with no broadcast since the last one is ignored.
 
 Configuration window
 ~~~~~~~~~~~~~~~~~~~~
@@ -163,7 +166,8 @@ Configuration window
 
 Register accesses are acknowledged two cycles after ``cfg_sel`` stands on the
 pin, a ``CAL_HI`` write three cycles after it and a calibration read six, plus
-any wait for the geometry unit. ``cfg_rdata`` is 0 with the acknowledge of a
+any wait for the geometry unit. Only a calibration read or a ``CAL_HI`` write
+waits for the geometry unit. ``cfg_rdata`` is 0 with the acknowledge of a
 write. A core reset drops an access that is still pending, with no
 acknowledge, and aborts a running geometry computation. The holding register is
 not reset, so a ``CAL_HI`` write after a reset must follow its own ``CAL_LO``
@@ -300,9 +304,9 @@ Core reset alone (``rst_n`` low, ``ring_clk`` running):
   changes only after a rising edge of ``clk``. It falls at the first rising
   edge after ``rst_n`` falls, or at the second when ``rst_n`` falls so late in
   the cycle that its path through the synchronizer, which the SDC bounds by
-  one ``clk`` period, misses the first. It rises at the third rising edge after ``rst_n`` rises,
-  one cycle after the synchronized reset is released, so the first update is
-  taken at the fourth;
+  one ``clk`` period, misses the first. It rises at the third rising edge
+  after ``rst_n`` rises, one cycle after the synchronized reset is released,
+  so the first update is taken at the fourth;
 * the core raises a reset flag that crosses to the ring side through two
   flops, and holds it until the ring side has returned an acknowledge of it
   and the core reset has ended, so that a core reset shorter than a
@@ -330,7 +334,8 @@ Ring reset alone (``ring_rst_n`` low, ``clk`` running):
 
 A request that arrives within five ``ring_clk`` edges after the core reset
 ends may get either response, since the reset flag takes two flops each way to
-withdraw; one that arrives later is performed.
+withdraw; one that arrives later is performed. A request arrives with its
+data beat. These rules hold also when both resets overlap.
 
 A ring access takes 63 to 64 ``clk`` cycles from the header beat to the
 response for a global register and 72 to 73 for a partition window when the

@@ -73,7 +73,7 @@ clock. The synchronized core reset is released at the second rising edge of
 ``clk`` after ``rst_n`` rises; the ring reset likewise on ``ring_clk``.
 
 Each partition receives a pipelined copy of the synchronized core reset on its
-``rst_n`` pin, three stages deep for every row.
+``rst_n`` pin, four stages deep for every row.
 
 Timebase and sample numbering
 -----------------------------
@@ -377,8 +377,8 @@ samples with the upstream chips' beam.
 One multiplier, taking four bits of its multiplier operand a cycle, is
 time-shared over the four channels. The results are ready 150 cycles after the
 last beat of the broadcast, inside the lead of ``T_LEAD`` = 256 cycles, and the
-unit holds the calibration macro for about 113 of them. A ``pt_apply`` that
-comes before the results are ready is ignored, like one with no broadcast.
+unit holds the calibration macro for about 113 of them. The interface notes
+(Update broadcast) give the rule for a ``pt_apply`` that comes early.
 
 Maximum programmed delay
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -66,7 +66,7 @@ reason = "the core reset is asserted asynchronously and released through its own
 [[crossing]]
 scheme = "reset"
 from = ["u_spine.u_ring_reset.sync_rst_n"]
-reason = "the ring side's reset reaches the core side only through the reset flag's synchronizer"
+reason = "the ring side's reset reaches the core side only through its own two-flop synchronizer, u_ring_live_sync"
 
 [[crossing]]
 scheme = "qualified"
