@@ -99,12 +99,17 @@ signoff: ttd_part-gds ttd_part-views mesquite_ttd-gds mesquite_ttd-views
 # OWN CHECKS
 # Targets that sign-off does not measure: floorplan, scan, SLVT share, IR split, latency per lane,
 # scan shift through every chain, and flat timing with each partition copy's port budgets; and the
-# partition's vias onto the SRAMs' pins, which the top's DRC sees without the pins
+# partition's vias onto the SRAMs' pins, which the top's DRC sees without the pins, with every M4.W.3
+# marker of the top's sign-off run on such a pin
+SRAM_MARKERS := openroad -python -no_splash -exit scripts/check_sram_markers.py build/mesquite_ttd/final.odb \
+  build/ttd_part/final.odb
+
 own-checks: ttd_part-final mesquite_ttd-final
 	status=0; \
 	$(CHECK) ttd_part build/ttd_part/final.odb || status=1; \
 	$(CHECK) mesquite_ttd build/mesquite_ttd/final.odb || status=1; \
 	openroad -python -no_splash -exit scripts/check_macro_vias.py build/ttd_part/final.odb || status=1; \
+	$(SRAM_MARKERS) build/signoff/mesquite_ttd/drc/violations.txt || status=1; \
 	python3 scripts/ir_split.py || status=1; \
 	python3 scripts/lane_latency.py || status=1; \
 	$(MAKE) scan-shift || status=1; \
@@ -118,6 +123,7 @@ own-checks-fault: ttd_part-final mesquite_ttd-final
 	! $(CHECK) mesquite_ttd build/mesquite_ttd/final.odb --fault channel
 	! $(CHECK) mesquite_ttd build/mesquite_ttd/final.odb --fault order
 	! openroad -python -no_splash -exit scripts/check_macro_vias.py build/ttd_part/final.odb --fault
+	! $(SRAM_MARKERS) tests/cases/checks/m4_marker_spine.txt
 	! python3 scripts/ir_split.py tests/cases/checks/ir_over
 	! python3 scripts/lane_latency.py tests/cases/checks/lane_spread.log
 	! MODE=func CORNER=SS FAULT=1 LIBS="$$($(MAKE) -s -f flow/lib/block.mk BLOCK=mesquite_ttd print-libs CORNER=SS)" \

@@ -149,6 +149,9 @@ Own checks
      - 600 ps added on one partition input (``FAULT=1``)
    * - scripts/check_macro_vias.py (the partition's vias onto the SRAMs' pins)
      - one via moved 48 nm off its pin
+   * - scripts/check_sram_markers.py (every M4.W.3 marker of the top's DRC on
+       an SRAM supply pin of a placed partition)
+     - tests/cases/checks/m4_marker_spine.txt, one marker on the spine axis
 
 Results of the own checks on the routed levels are in runs/r10_top_routed_signoff.rst
 and, for the top's layout of r11, in runs/r11_top_grid_and_hops.rst. In shift
