@@ -1,5 +1,7 @@
 NUM_CORES := 8
 export NUM_CORES
+# The top's detailed route and ECO, which run alone after the partition's, take 14 threads
+TOP_ROUTE_CORES := 14
 FLOW_HOME ?= /opt/orfs/flow
 BLOCK_MAKE := $(MAKE) -f flow/lib/block.mk
 CHECK := openroad -python -no_splash -exit scripts/check_floorplan.py
@@ -20,10 +22,10 @@ mesquite_ttd-synth:
 	$(BLOCK_MAKE) BLOCK=mesquite_ttd synth
 
 mesquite_ttd-gds mesquite_ttd-handoff: ttd_part-views ttd_part-gds
-	$(BLOCK_MAKE) BLOCK=mesquite_ttd $(subst mesquite_ttd-,,$@)
+	$(BLOCK_MAKE) BLOCK=mesquite_ttd ROUTE_CORES=$(TOP_ROUTE_CORES) $(subst mesquite_ttd-,,$@)
 
 mesquite_ttd-%: ttd_part-views
-	$(BLOCK_MAKE) BLOCK=mesquite_ttd $*
+	$(BLOCK_MAKE) BLOCK=mesquite_ttd ROUTE_CORES=$(TOP_ROUTE_CORES) $*
 
 # HAND-OFF VIEWS
 # The committed copies that sign-off's rebuilt check compares with each build

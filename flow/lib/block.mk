@@ -10,6 +10,9 @@ include flow/$(BLOCK)/config.mk
 export OUT_DIR := build/$(BLOCK)
 OUT := $(OUT_DIR)
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# Detailed routing and the ECO may take a thread count of their own; a run repeats exactly only at the same counts
+ROUTE_CORES ?= $(NUM_CORES)
+OPENROAD_ROUTE := env NUM_CORES=$(ROUTE_CORES) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES)
 export LIB_FILES := $(LIBS_SS)
 ALL_LIBS := $(LIBS_SS) $(LIBS_TT) $(LIBS_FF)
 
@@ -81,10 +84,10 @@ $(OUT)/grt.odb: $(OUT)/cts.odb $(OUT)/inputs/grt.sha
 	$(OPENROAD) -log $(OUT)/logs/grt.log $(GRT_SCRIPT)
 
 $(OUT)/route.odb: $(OUT)/grt.odb $(OUT)/inputs/route.sha
-	$(OPENROAD) -log $(OUT)/logs/route.log flow/lib/route.tcl
+	$(OPENROAD_ROUTE) -log $(OUT)/logs/route.log flow/lib/route.tcl
 
 $(OUT)/eco.odb: $(OUT)/route.odb $(OUT)/inputs/eco.sha
-	$(OPENROAD) -log $(OUT)/logs/eco.log $(ECO_SCRIPT)
+	$(OPENROAD_ROUTE) -log $(OUT)/logs/eco.log $(ECO_SCRIPT)
 
 $(OUT)/final.odb: $(OUT)/eco.odb $(OUT)/inputs/final.sha
 	$(OPENROAD) -log $(OUT)/logs/final.log flow/lib/final.tcl
