@@ -431,9 +431,9 @@ def top_late():
 
 def top_reset_core():
     """R2 and R3: a core reset alone while an update waits in W, another in Q and a ring read is
-    crossing (answered with an error); an update offered during the reset is accepted in the first
-    cycle after it, with epoch 1,024, and gets rate 0; a ring access in that cycle; registers read
-    back at their reset values."""
+    crossing (answered with an error); an update offered during the reset is accepted in the second
+    cycle after it, since pnt_ready is low in the first, with epoch 1,024, and gets rate 0; a ring
+    access in the first cycle; registers read back at their reset values."""
     case = TopCase(3560, 106)
     case.random_samples([lane_of(7, 2)], 0, case.length)
     carrier_bin = 2

@@ -80,6 +80,7 @@ class TopModel:
         order = sorted(accesses, key=lambda access: access.early)
         next_access = 0
         base = 0
+        port_live = False
         for row, (reset_n, cascade_valid, cascade_i, cascade_q, samples) in enumerate(rows):
             valid = 0
             data = 0
@@ -99,6 +100,7 @@ class TopModel:
                 for store in self.stores:
                     store.reset()
                 base = row + 3
+                port_live = False
                 if self.segments[-1].base <= row:
                     self.segments.append(Segment(base, self.taps))
                 else:
@@ -113,7 +115,10 @@ class TopModel:
             for track, (sample_i, sample_q) in zip(segment.tracks, unpack_samples(samples, LANES)):
                 track.add_sample(sample_i, sample_q)
 
-            ready, moved = self.pointing.cycle(timebase, valid, data)
+            # The port leaves reset one cycle after the timebase, so it takes nothing at timebase 0
+            ready, moved = self.pointing.cycle(timebase, valid and port_live, data)
+            ready = ready and port_live
+            port_live = True
             self.ready[row] = int(ready)
             if valid and ready:
                 pending.pop(0)

@@ -33,7 +33,9 @@ def test_beam_out_valid_rises_at_256_plus_latency():
     assert valid.index(1) == 256 + 25
     assert all(valid[256 + 25:])
     assert all(entry[0] for entry in expect)
-    assert all(entry[2] for entry in expect)
+    ready = [entry[2] for entry in expect]
+    assert ready[0] == 0
+    assert all(ready[1:])
 
 
 @pytest.mark.parametrize("lane", [0, 7, 8, 13, 31])
@@ -123,7 +125,7 @@ def test_core_reset_in_mid_test():
     rows[800][4][2] = (31, -32)
     expect = TopModel().run(finish(rows), [])
     assert [entry[0] for entry in expect[298:315]] == [1, 1, 0, 0, 0] + [1] * 12
-    assert [entry[2] for entry in expect[298:315]] == [1, 1] + [0] * 12 + [1] * 3
+    assert [entry[2] for entry in expect[298:315]] == [1, 1] + [0] * 13 + [1] * 2
     restart = 312
     valid = [entry[1] for entry in expect]
     assert valid[:300] == [0] * 281 + [1] * 19
@@ -131,16 +133,18 @@ def test_core_reset_in_mid_test():
     assert expect[825][3:] == (62, -63)
 
 
-def test_update_offered_during_reset_is_taken_at_timebase_zero():
+def test_update_offered_during_reset_is_taken_at_timebase_one():
     rows = quiet_rows(1200)
     for row in range(300, 310):
         rows[row][0] = 0
     model = TopModel()
     model.run(finish(rows), [], [(305, pack_update(1024, 0, 0, 0))])
-    assert model.driven[305:313] == [(1, pack_update(1024, 0, 0, 0))] * 8
-    assert model.driven[313] == (0, 0)
-    assert model.moves[0][0] == 313
-    assert model.moves[0][1].moved == 1
+    assert model.driven[305:314] == [(1, pack_update(1024, 0, 0, 0))] * 9
+    assert model.driven[314] == (0, 0)
+    assert model.ready[312:314] == [0, 1]
+    assert model.moves[0][0] == 314
+    assert model.moves[0][1].moved == 2
+    assert (model.moves[0][1].du, model.moves[0][1].dv) == (0, 0)
 
 
 def test_update_at_reset_entry_is_refused():
