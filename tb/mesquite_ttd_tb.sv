@@ -126,6 +126,8 @@ module mesquite_ttd_tb;
   int valid_time = -1;                     // timebase at which beam_out_valid first rose
   int core_resets = 0;
   int fall_cycle = -PRE_CYCLES;            // core cycle in which rst_n last fell
+  int release_cycle = -PRE_CYCLES - 2;     // first core cycle after the last release
+  realtime ready_changes [$];              // times at which pnt_ready changed
   int rise_ring_cycle = 0;                 // ring cycle in which rst_n last rose
   int fall_ring_cycle = 0;
   logic random_traffic = 1'b0;
@@ -200,6 +202,10 @@ module mesquite_ttd_tb;
 
   always @(posedge rst_n) begin
     rise_ring_cycle = ring_cycle;
+  end
+
+  always @(pnt_ready) begin
+    ready_changes.push_back($realtime);
   end
 
   // STIMULUS FIELDS
@@ -411,7 +417,8 @@ module mesquite_ttd_tb;
   endtask
 
   // Reset behaviour that holds in every run, taken from the specification alone.
-  // The specification fixes when the reset is released, not how fast it takes hold, so the cycles after a fall are skipped.
+  // The cycles after a fall are skipped here; core_reset_checks times the fall of pnt_ready.
+  // The port leaves reset one cycle after the core, and its queued slot is then empty.
   task automatic check_reset_rules();
     if (!running && !running_before) begin
       if (pnt_ready)
@@ -420,11 +427,13 @@ module mesquite_ttd_tb;
         report_error($sformatf("beam_out_valid is high in cycle %0d while the core is in reset", cycle));
     end
     if (running && !running_before) begin
-      if (!pnt_ready)
-        report_error($sformatf("pnt_ready is low in the first cycle after a core reset (cycle %0d)", cycle));
+      if (pnt_ready)
+        report_error($sformatf("pnt_ready is high in the first cycle after a core reset (cycle %0d)", cycle));
       if (beam_out_valid)
         report_error($sformatf("beam_out_valid is high in the first cycle after a core reset (cycle %0d)", cycle));
     end
+    if (running && running_before && cycle == release_cycle + 1 && fall_cycle < release_cycle && !pnt_ready)
+      report_error($sformatf("pnt_ready is low in the second cycle after a core reset (cycle %0d)", cycle));
     if (running && running_before && cycle > fall_cycle + 3 && valid_time >= 0 && beam_out_valid != (model_time >= valid_time))
       report_error($sformatf("beam_out_valid is %0d at timebase %0d (cycle %0d); it rose at timebase %0d after the first reset",
                              beam_out_valid, model_time, cycle, valid_time));
@@ -434,6 +443,8 @@ module mesquite_ttd_tb;
     cycle++;
     running_before = running;
     running = reset_sync[1];
+    if (running && !running_before)
+      release_cycle = cycle;
     if (!running || !running_before)
       model_time = 0;
     else
@@ -749,6 +760,74 @@ module mesquite_ttd_tb;
     report_error("a request after a core reset was never served");
   endtask
 
+  // PNT_READY AT THE EDGES OF A CORE RESET
+  // rst_n falls 300 ps after a rising edge of clk, where zero-delay RTL takes it at the next
+  // edge, and rises in mid-cycle. pnt_ready may change only at those edges.
+  localparam real FALL_AFTER_EDGE_NS = 0.3;
+  localparam real RISE_AFTER_EDGE_NS = 0.5;
+  localparam int READY_WAIT = 64;          // clk cycles
+  localparam int HELD_CYCLES = 10;
+
+  task automatic ready_edge_checks();
+    realtime clock_edge;
+    realtime fall_time;
+    realtime rise_time;
+    int waited = 0;
+    step("pnt_ready at the edges of a core reset");
+    do begin
+      @(posedge clk);
+      clock_edge = $realtime;
+      #(FALL_AFTER_EDGE_NS);
+      waited++;
+    end while (!pnt_ready && waited < READY_WAIT);
+    if (!pnt_ready) begin
+      report_error($sformatf("pnt_ready stayed low for %0d cycles before the reset at the clk edges", READY_WAIT));
+      return;
+    end
+
+    // Fall
+    ready_changes.delete();
+    extra_rst_n = 1'b0;
+    fall_time = $realtime;
+    @(posedge clk);
+    clock_edge = $realtime;
+    #(period_ns / 4.0);
+    foreach (ready_changes[index])
+      if (ready_changes[index] < clock_edge)
+        report_error($sformatf("pnt_ready changed at %0.3f ns, %0.0f ps after rst_n fell and before the next rising edge of clk at %0.3f ns",
+                               ready_changes[index], 1000.0 * (ready_changes[index] - fall_time), clock_edge));
+    if (pnt_ready !== 1'b0)
+      report_error($sformatf("pnt_ready is %b after the first rising edge of clk after rst_n fell", pnt_ready));
+
+    // Release in mid-cycle
+    repeat (HELD_CYCLES - 1)
+      @(posedge clk);
+    #(RISE_AFTER_EDGE_NS);
+    foreach (ready_changes[index])
+      if (ready_changes[index] > clock_edge)
+        report_error($sformatf("pnt_ready changed at %0.3f ns while rst_n was low", ready_changes[index]));
+    ready_changes.delete();
+    extra_rst_n = 1'b1;
+    rise_time = $realtime;
+    for (int count = 1; count <= 3; count++) begin
+      @(posedge clk);
+      clock_edge = $realtime;
+      #(period_ns / 4.0);
+      if (pnt_ready !== (count == 3))
+        report_error($sformatf("pnt_ready is %b after rising edge %0d of clk after rst_n rose; it must rise at the third", pnt_ready, count));
+    end
+    foreach (ready_changes[index])
+      if (ready_changes[index] != clock_edge)
+        report_error($sformatf("pnt_ready changed at %0.3f ns, %0.0f ps after rst_n rose, not at the third rising edge of clk at %0.3f ns",
+                               ready_changes[index], 1000.0 * (ready_changes[index] - rise_time), clock_edge));
+
+    // The ring side withdraws the core's reset flag
+    wait_core_running();
+    access_after_core_reset(1'b0, ID, 32'd0, 1'b1, ID_VALUE);
+    wait_ring_cycles(QUIET_CYCLES);
+    expect_no_node_beat("after the core reset at the clk edges");
+  endtask
+
   task automatic core_reset_checks();
     logic [1:0] op;
     logic [31:0] data;
@@ -816,6 +895,7 @@ module mesquite_ttd_tb;
       report_error($sformatf("a read crossing at a short core reset was answered with op %0d, not an error", op));
     wait_ring_cycles(QUIET_CYCLES);
     expect_no_node_beat("after the short core reset: a request gets exactly one response");
+    ready_edge_checks();
     reset_value_checks();
     steering_checks();
   endtask
