@@ -45,7 +45,8 @@ First review
        against the reset values and gets a false rate.
      - plan respin (small)
      - The previous-update valid bit, cleared by reset.
-     - ``top:reset_core`` (update in the first cycle after reset)
+     - ``top:reset_core`` (update offered during the reset, taken in the
+       second cycle after it)
    * - R4
      - A broadcast between the two 32-bit halves of a calibration write reads
        a torn word; the carrier base and step tear the same way.
@@ -291,3 +292,32 @@ by a review of the plan.
        (commit of the mid-spine station of the samples and sums).
      - The partition's synthesis from those files alone gave a netlist
        byte-identical to r14's (compared with cmp)
+
+Faults found after the top's routed runs
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 10 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - ``pnt_ready`` was gated by the synchronized core reset, which asserts
+       without a clock, so ``rst_n`` falling 300 ps after a ``clk`` edge
+       dropped ``pnt_ready`` about 590 ps before the next edge. A pointing
+       source that is not itself in reset can then take an update as both
+       accepted and refused. The views and the SDC see no such path.
+     - blocks integration
+     - The port's reset is the synchronized reset taken by one more ``clk``
+       flop, which both empties slot Q and gates ``pnt_ready``, so it falls
+       and rises only at ``clk`` edges (doc/interface.rst, Resets of one
+       domain). No other output of either domain has a path from a reset
+       that is not through a register (Yosys, the RTL's combinational
+       cones of every top output).
+     - ``top:reset_core`` (``rst_n`` falls 300 ps after an edge and rises in
+       mid-cycle; fails on the RTL before the fix), the first- and
+       second-cycle rule in every top run

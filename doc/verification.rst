@@ -47,8 +47,11 @@ Runs
        previous one, status and counters (R1, R3)
    * - ``reset_core``
      - core reset alone in mid-traffic with a write outstanding, a four-cycle
-       core reset while a read crosses, an access and an update in the first
-       cycle after reset, all 32 lanes steered afterwards (R2, R3, S1, S3)
+       core reset while a read crosses, an access in the first cycle after
+       reset, an update offered during the reset and taken in the second
+       cycle, ``pnt_ready`` changing only at the ``clk`` edges that
+       doc/interface.rst gives when ``rst_n`` falls and rises in mid-cycle,
+       all 32 lanes steered afterwards (R2, R3, S1, S3, G1)
    * - ``reset_ring``
      - ring reset alone in mid-traffic with a write outstanding, beats during
        reset ignored, an access at the first edge the node takes (R2)
