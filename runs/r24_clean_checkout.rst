@@ -68,11 +68,13 @@ The top to global route
        SLVT; port register offset 52.7 ps at SS, 34.4 ps at FF (an
        estimate; sign-off's port skew is read on the routed layout)
 
-What is left
+How it ended
 ------------
 
-The top's ECO stage (check, full round, threshold
-swaps, the split of the long sample wires and its swaps), the final stage,
-the top's GDS and views, sign-off of both levels with ``--record``, and the
-own checks. None of the top's sign-off figures is read yet; the README's
-figures of the top stay r23c's until this run's are.
+The session stopped during the top's ECO stage, and the machine was replaced
+before the next one, so the build folder with the routed top went with it.
+r24 ends at the top's detailed route. Its top ECO, final stage, GDS, views,
+sign-off and own checks were never run, and none of its top sign-off figures
+exists. The RTL of the top changed after it (``pnt_ready``'s reset, commit
+51d02b7), so r25 (runs/r25_pnt_ready_reset.rst) builds both levels again
+instead of repeating r24.

@@ -1,0 +1,109 @@
+r25: both levels built again for pnt_ready's reset
+==================================================
+
+``pnt_ready`` was ``queue_free && rst_n`` in rtl/pnt_ctrl.sv, where that
+``rst_n`` is the core reset synchronizer's output, which clears without a
+clock. When the top's ``rst_n`` fell 300 ps after a ``clk`` edge,
+``pnt_ready`` fell about 590 ps before the next edge, on a path from the
+``rst_n`` pin through the synchronizer's clear that neither the views nor the
+output budget of ``pnt_ready`` describe (design review G1).
+
+Since commit 51d02b7 a flop takes the synchronized reset (``port_live``), and
+it alone is the port's reset: it empties slot Q and gates ``pnt_ready``. Ready
+now falls at the first ``clk`` edge after ``rst_n`` falls and rises at the
+third after ``rst_n`` rises, one cycle after the core's release, as
+doc/interface.rst (Resets of one domain) states. The reference model, the
+cases and the top testbench follow (commits b0411f7 and c65f6c2).
+
+The other outputs
+-----------------
+
+Yosys elaborated the top's RTL (``read_slang`` with the partition and the
+SRAMs as black boxes, ``proc``, ``flatten``) and listed the wires of every
+top output's combinational input cone, stopping at every flop and at the
+partitions. Before the change the only reset wire in any cone was
+``u_spine.u_core_reset.sync_rst_n``, in that of ``pnt_ready``; after it no
+reset wire is in any cone (``ring_out_*``, ``beam_out_*``, ``pnt_ready``,
+``scan_out`` read).
+
+.. code-block:: text
+
+   select -list o:* %ci*:-$dff,$adff,$sdff,$dffe,$adffe,$sdffe,$aldff,$dffsr,ttd_part,... w:*rst_n* %i
+   before:  mesquite_ttd/u_spine.u_core_reset.sync_rst_n
+   after:   (none)
+
+The testbench
+-------------
+
+``top:reset_core`` now drops ``rst_n`` 300 ps after a rising edge of ``clk``
+while ``pnt_ready`` is high and releases it in mid-cycle. On the RTL before
+51d02b7 it fails:
+
+.. code-block:: text
+
+   ERROR at 4348.758 ns: pnt_ready changed at 4347.948 ns, 0 ps after rst_n fell and before the next rising edge of clk at 4348.536 ns
+   ERROR at 4358.526 ns: pnt_ready is 1 after rising edge 2 of clk after rst_n rose; it must rise at the third
+   ERROR at 99.900 ns: pnt_ready is high in the first cycle after a core reset (cycle 0)
+   14 errors, 4 of them beam or pnt_ready mismatches
+   BENCH FAIL
+
+On the new RTL all ten top cases print ``BENCH PASS``. ``signoff run
+signoff/mesquite_ttd.toml --only lock,design,bench,coverage,mutants`` (at
+commit c65f6c2, output in a folder of its own): lock, design and bench pass,
+coverage 99.55% of lines and 98.77% of branches, mutants 29 of 30 and 18 of
+20 of the control logic (2 more proved to change no output); the three
+survivors are the partition buffer's, listed in doc/verification.rst. The
+case in which ``rst_n`` falls so late in a cycle that ``pnt_ready`` falls at
+the second edge cannot happen in a zero-delay simulation and is not tested.
+
+The M4.W.3 check
+----------------
+
+scripts/check_sram_markers.py reads the top's sign-off DRC markers
+(build/signoff/mesquite_ttd/drc/violations.txt) and fails on any M4.W.3
+marker that lies on no M4 supply pin of an SRAM of a placed partition. It was
+tried on r25's floorplan databases before any DRC run existed: 400 markers
+made from the partition grid's via M4 onto the SRAM pins, placed in all eight
+partitions, pass; tests/cases/checks/m4_marker_spine.txt (one marker on the
+spine axis), a short line and a missing file each fail:
+
+.. code-block:: text
+
+   check_sram_markers: PASS, all 400 M4.W.3 markers lie on SRAM supply pins (2064 SRAM supply pins in the top, 1 markers of other rules not read)
+   FAIL M4.W.3 marker at (149.854, 300.000, 149.926, 300.144) is on no SRAM supply pin
+   check_sram_markers: FAIL, line 402 of ... is not 'RULE x0 y0 x1 y1': 'M4.W.3 1 2 3'
+   check_sram_markers: FAIL, cannot read the DRC markers: [Errno 2] No such file or directory
+
+The run
+-------
+
+The machine was replaced again, with an empty build folder. r25 is ``make
+signoff SIGNOFF_ARGS=--record`` in the main checkout, started when the
+partition's stages ended. The partition was built first by ``make
+ttd_part-views ttd_part-gds`` (8 threads, from 15:41 UTC). Beside it the top's
+stages to global route were run by ``make -f flow/lib/block.mk
+BLOCK=mesquite_ttd grt``, on the committed partition views copied by hand into
+build/ttd_part/views; the partition's own views stage then writes them again.
+The top's detailed route and ECO take 14 threads (commit bf60ddb), since they
+run alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's estimate)
+     - r24
+     - r25
+   * - partition, global route
+     - setup -0.0 ps, hold +8.0 ps, 77,228 cells
+     - setup -0.0 ps, hold +8.0 ps, 77,228 cells
+   * - top, placement
+     - setup +7.7 ps, hold -180.0 ps on 388 endpoints, 15,790 cells
+     - setup +108.5 ps, hold -180.0 ps on 388 endpoints, 15,720 cells
+   * - top, clock tree
+     - setup +2.1 ps, hold -32.0 ps on 26 endpoints, 19,183 cells
+     - setup -0.4 ps on 1 endpoint, hold -10.4 ps on 77 endpoints, 19,411
+       cells
+   * - top, global route
+     - setup +29.5 ps, hold -5.1 ps on 14 endpoints, 19,156 cells, 9.4% SLVT
+     - setup +23.7 ps, hold -24.4 ps on 15 endpoints, 19,261 cells, 7.9%
+       SLVT, 0 overflow

@@ -13,16 +13,17 @@ flat spine, with the top level `mesquite_ttd`.
 
 ## Status
 
-Not signed off. The partition `ttd_part` is signed off. The top
-`mesquite_ttd` is recorded SIGNOFF OPEN on r23c, whose only open row is the
-sign-off command's M4.W.3 row (a `tool:` row). Both are on layouts of
-earlier build folders, which went with a replaced machine. The
-clean-checkout `make signoff` of issue 9 (r24, runs/r24_clean_checkout.rst,
-commit d6b8d30) has not yet run to its end: it needs about ten hours, more
-than one session, and goes on from its saved stages. Its partition came out
-equal to r14's (views byte for byte the committed ones); its top routed
-with 0 violations and was in its ECO stage when this was written; none of
-its top sign-off figures is read.
+Not signed off. The partition `ttd_part` is signed off. The top's RTL
+changed at commit 51d02b7: `pnt_ready` and the pointing port's reset now come
+from one `clk` flop, so `pnt_ready` changes only after a rising edge of `clk`
+(design review G1). Every top figure below is of r23c, whose layout has the
+RTL before that change, so none of them stands for the current top. r25
+(runs/r25_pnt_ready_reset.rst) builds both levels again with `make signoff
+SIGNOFF_ARGS=--record`; the whole run takes longer than one session here,
+and it goes on from its saved stages in the build folder. Until it ends, the
+top is not laid out, signed off or checked at the current RTL. The clean
+checkout run r24 of commit d6b8d30 ended at the top's detailed route, when
+its build folder went with a replaced machine.
 
 - `ttd_part`: `signoff run signoff/ttd_part.toml --record` gives SIGNOFF PASS
   on the routed layout of r14 (recorded at commit 58177a3, again at 36cf33c),
@@ -43,11 +44,13 @@ its top sign-off figures is read.
     SRAMs' supply pins. This row is the command's (a `tool:` row): the top's
     DRC draws the SRAMs inside the partition's GDS as nothing, while the
     partition's own run draws them as their LEF pins, and every such via lies
-    within a pin (seen on r21, every marker within 20 um of the die's west or
-    east edge; on r23c the count alone was read). The project's
-    scripts/check_macro_vias.py stands in and passes on the partition (1,104
-    vias within the pins); it is seen to fail on a via moved 48 nm off its
-    pin (`make own-checks-fault`).
+    within a pin (scripts/check_macro_vias.py, 1,104 vias, seen to fail on a
+    via moved 48 nm off its pin). scripts/check_sram_markers.py stands in for
+    the row: it fails on any M4.W.3 marker of the top's run that is not on
+    an SRAM supply pin of a placed partition, and is seen to fail on a marker
+    on the spine axis (`make own-checks-fault`). It was written after r23c,
+    whose markers were counted but not placed, so on r23c M4.W.3 is not
+    checked beyond the count; r25's top sign-off is the first it reads.
   - The slews took five attempts: r15's second full route, r20c's estimate of
     the ECO's own nets and r21's threshold swaps left 10, 3 and 2 pins over
     the limit; r22's split step mended them but opened two clock trunk nets;
@@ -68,15 +71,19 @@ its top sign-off figures is read.
   the partition's flow through placement with the floorplan check, `signoff
   run --early` at both levels and the four-state check.
 
-The RTL is frozen at fa588d3, with two changes since: the configuration
-bus's mid-spine station, and the mid-spine station of the samples, partial
-sums, update broadcast and resets (doc/specification.rst, RTL freeze).
+The RTL is frozen at fa588d3, with three changes since: the configuration
+bus's mid-spine station, the mid-spine station of the samples, partial
+sums, update broadcast and resets (doc/specification.rst, RTL freeze), and
+the pointing port's reset flop (51d02b7).
 
 Figures of `ttd_part` are sign-off's on r14 (runs/signoff.csv, recorded at
 commit 58177a3 and again at 36cf33c with equal figures); r20 and r21 equal
 them. Figures of `mesquite_ttd` are sign-off's on r23c (runs/signoff.csv,
 recorded in the run started at commit 6a85253 on r23c's layout) and the own
-checks' on the same layout.
+checks' on the same layout, all with the RTL before 51d02b7. The bench's
+figures and the top's mutants and coverage were measured again on the RTL at
+commit c65f6c2 (`signoff run --only lock,design,bench,coverage,mutants`,
+r25's record) and came out the same.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -133,7 +140,7 @@ project's sign-off: only its SIGNOFF PASS signs a level off.
 |---|---|
 | `scripts/run_tests.sh` | the CI suite: model tests, cases up to date, benches, coverage and mutants of both levels, partition flow through global placement, floorplan check, early sign-off, four-state check |
 | `make ttd_part-place`, `make mesquite_ttd-place` | a level up to placement, each stage from the saved database of the one before |
-| `make ttd_part-final`, `make mesquite_ttd-gds` | a level through routing, its ECO stage and extraction, or to GDS; a stage reruns when the content of its inputs changes |
+| `make ttd_part-final`, `make mesquite_ttd-gds` | a level through routing, its ECO stage and extraction, or to GDS; a stage reruns when the content of its inputs changes; every stage takes 8 threads but the top's detailed route and ECO, which take 14, and a run repeats exactly only at those counts |
 | `make views`, `make handoff` | the hand-off views (LEF, Liberty at SS, TT and FF) copied to views/; GDS, LEF, Liberty, netlist, SPEF per corner and SDC by mode of both levels in build/handoff |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff` at both levels and the project's own checks |
 | `make own-checks`, `make own-checks-fault` | the project's own checks on the routed levels, and each of them on a bad input |
