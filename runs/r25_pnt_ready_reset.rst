@@ -52,9 +52,20 @@ signoff/mesquite_ttd.toml --only lock,design,bench,coverage,mutants`` (at
 commit c65f6c2, output in a folder of its own): lock, design and bench pass,
 coverage 99.55% of lines and 98.77% of branches, mutants 29 of 30 and 18 of
 20 of the control logic (2 more proved to change no output); the three
-survivors are the partition buffer's, listed in doc/verification.rst. The
-case in which ``rst_n`` falls so late in a cycle that ``pnt_ready`` falls at
-the second edge cannot happen in a zero-delay simulation and is not tested.
+survivors are the partition buffer's, listed in doc/verification.rst.
+
+What the new checks leave out:
+
+* the case in which ``rst_n`` falls so late in a cycle that ``pnt_ready``
+  falls at the second edge cannot happen in a zero-delay simulation and is
+  not tested;
+* the edge check compares event times exactly, which holds for the RTL and
+  for sign-off's zero-delay netlist runs but not for a simulation with delays;
+* the exact edges are checked in ``top:reset_core`` alone, while the rule for
+  the first and second cycles after a release runs in every top case;
+* the port's extra reset cycle is modelled in the top model (model/top.py),
+  not in the pointing unit's model, whose own tests take an update at
+  timebase 0.
 
 The M4.W.3 check
 ----------------
