@@ -572,6 +572,17 @@ was not reached or not measured.
      - 77,228
      - 10,013
    * - r25
+     - ``ttd_part``
+     - 2d2bac9
+     - final
+     - +21.0
+     - 0
+     - +7.1
+     - 0
+     - 0 (router)
+     - 77,333
+     - 10,021
+   * - r25
      - ``mesquite_ttd``
      - 51d02b7
      - global route

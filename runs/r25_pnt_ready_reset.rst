@@ -98,6 +98,16 @@ build/ttd_part/views; the partition's own views stage then writes them again.
 The top's detailed route and ECO take 14 threads (commit bf60ddb), since they
 run alone.
 
+The partition took 2 h on this machine (15:41 to 17:40): synthesis 3 min,
+floorplan to global route 10 min, route stage 50 min (47 min of detailed
+route, 23.8 GB at its peak), ECO 55 min (105 cells added, resized or moved,
+77,509 nets routed again), final stage, GDS and the three views 5 min. It came
+out as r14's, r20's, r21's and r24's: final setup +21.0 ps, hold +7.1 ps,
+77,333 cells, 25.4% SLVT, port register offset 8.9 ps at SS and 5.0 ps at FF.
+Its LEF and three timing views are byte for byte the committed ones (``cmp``),
+so make kept the top's stages that had been built on the copies, and the top's
+detailed route started at 17:40.
+
 .. list-table::
    :header-rows: 1
 
