@@ -128,3 +128,11 @@ detailed route started at 17:40.
      - setup +29.5 ps, hold -5.1 ps on 14 endpoints, 19,156 cells, 9.4% SLVT
      - setup +23.7 ps, hold -24.4 ps on 15 endpoints, 19,261 cells, 7.9%
        SLVT, 0 overflow
+
+The top's detailed route on 14 threads took 38 min (17:41 to 18:19; r24's
+on 8 threads took 2 h 7 min), 25.6 GB at its peak, and ended in its 60th
+iteration with 0 violations and 583,097 um of wire (r24: 582,704 um). The
+ECO's check step read it at setup +18.3 ps, hold -31.5 ps and 21 slew or
+load misses (the worst 328.9 ps against 320 ps), so the full round ran: 55
+hold cells by endpoint, 618 cells added, resized or moved, 19,328 nets
+routed again.
