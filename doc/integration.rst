@@ -5,8 +5,10 @@ These notes are for chip integration, which receives ``mesquite_ttd`` as a
 hardened block with the eight ``ttd_part`` partitions inside it. The block is
 299.8 um wide and 756.3 um tall, takes every signal on its south edge, and is
 fed from the chip's bumps on its M9 straps. Figures come from the routed
-databases of r14 (``ttd_part``, which r21 leaves unchanged) and r21
-(``mesquite_ttd``) unless a run is named.
+databases of r14 (``ttd_part``, which r21 and r25 leave unchanged) and r21
+(``mesquite_ttd``) unless a run is named. The timing arcs are those of the
+committed views, from r25's top, the first with the pointing port's reset
+flop.
 
 Hand-off views
 --------------
@@ -125,7 +127,7 @@ data must arrive before the edge at the clock pin and a hold figure the time
 it must stay after it, so both include the block's own clock insertion. The
 table gives the worst of rise and fall in ps, clock-to-output at 4 fF.
 
-.. list-table:: Arcs of the committed views (r21), worst of rise and fall (ps)
+.. list-table:: Arcs of the committed views (r25), worst of rise and fall (ps)
    :header-rows: 1
 
    * - Ports
@@ -134,60 +136,60 @@ table gives the worst of rise and fall in ps, clock-to-output at 4 fF.
      - FF
    * - ``smp_in``
      - setup, hold to ``clk``
-     - -295 to -232, 361 to 416
-     - -268 to -234, 280 to 315
+     - -312 to -200, 349 to 433
+     - -272 to -221, 278 to 320
    * - ``casc_in_*``
      - setup, hold to ``clk``
-     - -301 to -280, 398 to 424
-     - -273 to -262, 310 to 321
+     - -307 to -294, 411 to 427
+     - -267 to -261, 308 to 314
    * - ``pnt_valid``, ``pnt_data``
      - setup, hold to ``clk``
-     - -416 to -356, 448 to 487
-     - -306 to -282, 320 to 336
+     - -418 to -353, 441 to 490
+     - -308 to -279, 320 to 340
    * - ``beam_out_*``
      - clock-to-output from ``clk``
-     - 778 to 801
-     - 499 to 512
+     - 784 to 807
+     - 494 to 506
    * - ``pnt_ready``
      - clock-to-output from ``clk``
-     - 911
-     - 603
+     - 861
+     - 531
    * - ``ring_in_*``
      - setup, hold to ``ring_clk``
-     - 463 to 1,067, -405 to -307
-     - 201 to 499, -181 to -138
+     - 462 to 1,059, -429 to -300
+     - 201 to 496, -192 to -135
    * - ``ring_out_*``
      - clock-to-output from ``ring_clk``
-     - 798 to 1,060
-     - 382 to 501
+     - 806 to 1,070
+     - 386 to 504
    * - ``rst_n``
      - setup to ``clk`` only
-     - -632
-     - -424
+     - -657
+     - -428
    * - ``ring_rst_n``
      - setup to ``ring_clk`` only
-     - -59
-     - -39
+     - -56
+     - -36
    * - ``scan_en``
      - hold to ``clk`` and ``ring_clk`` only
-     - 28 to 427
-     - 25 to 265
+     - 30 to 461
+     - 26 to 281
    * - ``scan_in[50:0]``
      - setup, hold to ``clk``
-     - -468 to 199, -106 to 534
-     - -307 to 158, -90 to 342
+     - -388 to 168, -76 to 438
+     - -267 to 140, -72 to 297
    * - ``scan_in[51]``
      - setup, hold to ``ring_clk``
-     - 522, -364
-     - 227, -168
+     - 519, -360
+     - 224, -166
    * - ``scan_out[50:0]``
      - clock-to-output from ``clk``
-     - 867 to 1,598
-     - 538 to 1,070
+     - 887 to 1,627
+     - 546 to 1,101
    * - ``scan_out[51]``
      - clock-to-output from ``ring_clk``
-     - 745
-     - 380
+     - 927
+     - 457
 
 The models leave out the following, and chip top must supply it:
 
