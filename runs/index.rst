@@ -599,6 +599,5 @@ r06's to r08's, r10's and r14's figures, and r15's sign-off row, are sign-off's 
 
 The top's cell counts are the spine's own cells; the partitions are counted in
 their own rows. runs/layout_top.png is drawn by scripts/placement_picture.py
-(`make picture`) from the routed top of r21b and the partition of r14
-(r23c moved only its three split cells, which the picture does not show apart);
+(`make picture`) from the routed top of r25 and its partition, equal to r14's;
 runs/layout_part.png is the routed partition of r14 (scripts/partition_picture.py).

@@ -9,7 +9,7 @@ pointing updates that arrive every 1,024 samples. The design is eight mirrored
 hardened partitions (`ttd_part`, four channels and five SRAMs each) around a
 flat spine, with the top level `mesquite_ttd`.
 
-![Routed top level of r21b (r23c differs only in three split cells): eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
+![Routed top level of r25: eight partitions with their macros on the outer edges, spine cells in the middle and the south band](runs/layout_top.png)
 
 ## Status
 
