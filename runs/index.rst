@@ -593,6 +593,17 @@ was not reached or not measured.
      - -
      - 19,261
      - 3,219
+   * - r25
+     - ``mesquite_ttd``
+     - 51d02b7
+     - final
+     - +8.5
+     - 0
+     - +1.6
+     - 0
+     - 0 (router)
+     - 19,528
+     - 3,269
 
 r06's to r08's, r10's and r14's figures, and r15's sign-off row, are sign-off's own, with extracted parasitics
 (runs/r06_partition_routed_signoff.rst, runs/r07_partition_grid_and_macro_clocks.rst, runs/r08_partition_eco_signoff.rst, runs/r10_top_routed_signoff.rst). r09 is in runs/r09_top_clock_balance.rst, r11 to r13 in runs/r11_top_grid_and_hops.rst (r12 and r13 from the flow's own extraction of the routed top, before its ECO), r14 and r15 in runs/r14_budgets_and_mid_station.rst (r15 from the flow's own extraction of the routed top, before and after its ECO; the first row's cells and area are the global-route stage's); r15's sign-off row and r16 and r17 in runs/r16_routed_clock_targets.rst (r16's routed row from the ECO's extraction, read after the SDC). r19 to r19c, with the mid-spine station of the samples and partial sums, are in runs/r19_mid_spine_station.rst; r20, both levels built again from an empty build folder on a new machine, in runs/r20_rebuild.rst; r21, both built again, with the top's ECO patch round that failed, its full round and the threshold swaps of r21a and r21b, in runs/r21_hold_patch.rst (r21a's and r21b's sign-off rows are sign-off's own); r22, r21's routed top with its long wires split, in runs/r22_split_wires.rst. r23 to r23c, the split again with the clock tree's wires held FIXED, are in runs/r23_fixed_clock_wires.rst (r23c's row is sign-off's own). r24, the clean-checkout ``make signoff`` of d6b8d30, is in runs/r24_clean_checkout.rst (its rows are the flow's estimates; it ended at the top's detailed route). r25, both levels built again for the pointing port's reset (51d02b7), is in runs/r25_pnt_ready_reset.rst. r05 is the scan shift simulation of the partition (runs/r05_partition_scan_shift.rst).

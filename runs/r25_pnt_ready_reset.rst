@@ -136,3 +136,26 @@ ECO's check step read it at setup +18.3 ps, hold -31.5 ps and 21 slew or
 load misses (the worst 328.9 ps against 320 ps), so the full round ran: 55
 hold cells by endpoint, 618 cells added, resized or moved, 19,328 nets
 routed again.
+
+The ECO stage took 1 h 6 min (18:20 to 19:26). The full round's route took
+41 min (28.3 GB at its peak) and came out at setup -23.9 ps, hold -1.3 ps and
+one slew miss. The threshold swaps then took the port registers' clock from
+50.9 ps to 39.3 ps off the mean (four band delay cells to SLVT), mended 11
+setup endpoints and one hold endpoint, and left one slew miss, which the split
+step mended with repeaters on three long sample wires (6 nets routed again,
+0 violations). The final stage, GDS and views followed by 19:29.
+
+.. code-block:: text
+
+   eco: eco_round1 routed: setup -23.9 ps, hold -1.3 ps, 1 slew or load misses
+   eco: 554 port registers, worst offset 39.3 ps at u_spine/u_pnt_ctrl/queue_free$_SDFF_PN1_/CLK
+   eco: eco_mend routed: setup 5.0 ps, hold 0.5 ps, 1 slew or load misses
+   eco: 3 pins over 304.0 ps (limit 320.00 ps less 5%)
+   eco: eco_split routed: setup 8.5 ps, hold 1.6 ps, 0 slew or load misses
+
+Final stage: setup +8.5 ps, hold +1.6 ps, 19,528 cells, 7.9% SLVT. The top's
+LEF came out byte for byte the committed one; its three Liberty views are new
+and are committed (``pnt_ready``: clock-to-output from ``clk`` only, 860.9 ps
+at SS, 651.9 ps at TT, 531.4 ps at FF; r23c's views gave 910.9, 714.5 and
+603.2 ps). The whole top, from the partition's end to its views, took 1 h 49
+min.
