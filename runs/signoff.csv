@@ -2,19 +2,19 @@ name,figure,value
 mesquite_ttd,bench_beam_per_cycle,1
 mesquite_ttd,bench_latency_cycles,25
 mesquite_ttd,bench_latency_spread_cycles,0
-mesquite_ttd,cell_area_um2,3260.89
+mesquite_ttd,cell_area_um2,3269.33
 mesquite_ttd,core_area_um2,224419
 mesquite_ttd,die_area_um2,226695
 mesquite_ttd,excepted_endpoints,304
 mesquite_ttd,exceptions,16
-mesquite_ttd,hold_slack_ns,0.001216
+mesquite_ttd,hold_slack_ns,0.001558
 mesquite_ttd,max_delays_ns,5.665
 mesquite_ttd,period_ns,0.888889
-mesquite_ttd,power_mw,648.353
-mesquite_ttd,setup_slack_ns,0.017289
-mesquite_ttd,synth_cells,9937
-mesquite_ttd,timed_endpoints,14828
-mesquite_ttd,wire_length_um,587343
+mesquite_ttd,power_mw,648.403
+mesquite_ttd,setup_slack_ns,0.005859
+mesquite_ttd,synth_cells,9873
+mesquite_ttd,timed_endpoints,14832
+mesquite_ttd,wire_length_um,581650
 ttd_part,bench_cfg_ack_max_cycles,3
 ttd_part,bench_part_latency_cycles,16
 ttd_part,bench_part_latency_spread_cycles,0
