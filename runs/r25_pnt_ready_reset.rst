@@ -159,3 +159,70 @@ and are committed (``pnt_ready``: clock-to-output from ``clk`` only, 860.9 ps
 at SS, 651.9 ps at TT, 531.4 ps at FF; r23c's views gave 910.9, 714.5 and
 603.2 ps). The whole top, from the partition's end to its views, took 1 h 49
 min.
+
+Sign-off
+--------
+
+The partition's run (started at commit 54c5477) gives SIGNOFF PASS with 29
+checks. The top's (started at 3a0f059, after its new views were committed)
+gives SIGNOFF OPEN with 29 checks passed and the M4.W.3 row open:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 60 s
+   PASS  slack        36 of 36 items passed, 61 s
+   PASS  clocks       16 of 16 items passed, 184 s
+   PASS  ir           2 of 2 items passed, 885 s
+   PASS  routing      6 of 6 items passed, 908 s
+   PASS  lvs          7 of 7 items passed, 931 s
+   OPEN  drc          3 of 4 items passed, 2249 s
+           fail rule/M4.W.3: 2460 of 'M4 vertical width may not be an even integer multiple of its minimum width' ...
+   SIGNOFF OPEN mesquite_ttd (not signed off): 29 passed; open: drc; not applicable: frozen, antenna, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - r23c (RTL before 51d02b7)
+     - r25
+   * - setup slack
+     - +17.3 ps
+     - +5.9 ps
+   * - hold slack
+     - +1.2 ps
+     - +1.6 ps
+   * - worst data slew at SS
+     - 300 ps
+     - 289.8 ps
+   * - clock slew at TT
+     - 54.3 ps
+     - 43.8 ps
+   * - port registers' clock at SS, TT, FF
+     - 36.6, 38.8, 41.2 ps
+     - 39.3, 36.0, 35.8 ps
+   * - IR drop, VDD and VSS
+     - 1.87%, 1.89%
+     - 1.87%, 1.89%
+   * - power on the workload
+     - 648.4 mW
+     - 648.4 mW
+   * - wire
+     - 587,344 um
+     - 581,650 um
+   * - M4.W.3 markers
+     - 2,460 (count only)
+     - 2,460, every one on an SRAM supply pin
+
+The own checks ran after both sign-off runs inside ``make signoff``:
+
+.. code-block:: text
+
+   check_floorplan ttd_part: PASS
+   channels between partitions: widest 2.17 um (limit 12 um) in 2 columns
+   check_floorplan mesquite_ttd: PASS
+   check_macro_vias: PASS, 1104 vias onto the SRAMs' M4 supply pins lie within the pins
+   check_sram_markers: PASS, all 2460 M4.W.3 markers lie on SRAM supply pins (2064 SRAM supply pins in the top, 846394 markers of other rules not read)
+   VDD: partition 0.167%, top 1.865% (2.197% at the pins of u_part5), 2.364% in all (limit 2.5%)
+   VSS: partition 0.399%, top 1.895% (1.890% at the pins of u_part6), 2.289% in all (limit 2.5%)
+   run.test=workload.log: all 32 lanes at 25 cycles (limit 28)
+   scan_shift ttd_part: PASS, 6 chains shift
