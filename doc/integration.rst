@@ -633,8 +633,8 @@ scripts/lane_latency.py):
 Open items
 ----------
 
-The block is not signed off. The top's whole sign-off run on r23c (its
-record, runs/r23_fixed_clock_wires.rst) gives SIGNOFF OPEN. Setup, hold, the
+The block is not signed off. The top's whole sign-off run on r25 (its
+record, runs/r25_pnt_ready_reset.rst) gives SIGNOFF OPEN. Setup, hold, the
 slew limit, the port registers' clock window, routing, IR drop, LVS and the
 partitions' budgets are met, and one item stays open in signoff/pending:
 
@@ -642,16 +642,9 @@ partitions' budgets are met, and one item stays open in signoff/pending:
    :header-rows: 1
 
    * - Item
-     - Figure (r23c)
+     - Figure (r25)
      - What chip top sees
    * - DRC M4.W.3
-     - 2,460 markers on the partitions' SRAM vias
+     - 2,460 markers, every one on an SRAM supply pin inside a partition
      - a fault of the sign-off command's view of the SRAMs (a ``tool:`` row);
-       the project's own via check passes
-
-A clean-checkout ``make signoff`` (r24, of commit d6b8d30, whose top
-floorplan places two register groups in name order and so lays the top out
-anew) has not yet run to its end (runs/r24_clean_checkout.rst). Its
-partition equals r14's, views byte for byte the committed ones; its top's
-figures are not read yet, and the figures above stay r23c's until they
-are.
+       the project's checks of the vias and of the markers' places pass
