@@ -226,3 +226,23 @@ The own checks ran after both sign-off runs inside ``make signoff``:
    VSS: partition 0.399%, top 1.895% (1.890% at the pins of u_part6), 2.289% in all (limit 2.5%)
    run.test=workload.log: all 32 lanes at 25 cycles (limit 28)
    scan_shift ttd_part: PASS, 6 chains shift
+
+Flat timing of both routed levels (``make flat-timing``, run by hand beside
+the own checks, all four runs PASS):
+
+.. code-block:: text
+
+   flat func SS setup: worst 5.9 ps, total 0.0 ps over 0 endpoints, from smp_in[12] to u_spine/u_smp_fanout/band_samples[12]$_DFF_P_/D
+   flat func SS hold: worst 16.4 ps, total 0.0 ps over 0 endpoints
+   flat func FF hold: worst 1.6 ps, total 0.0 ps over 0 endpoints
+   port_budgets func FF: 1440 ports of 8 copies, 16 unused inside, 0 untimed, against -10 / 500 ps in, 30 / 500 ps out, PASS
+   port_budgets shift FF: 1536 ports of 8 copies, 16 unused inside, 0 untimed, against -10 / 3000 ps in, 30 / 3000 ps out, PASS
+
+The earliest partition input is -0.7 ps at FF (u_part7, ``smp_in[27]``)
+against the partition's -10 ps; scan ports take up to 2.72 ns in shift.
+
+Not run or not read on r25: the top's scan shift simulation (about 90
+minutes, still running when this record landed), and ``make
+own-checks-fault``, whose checks were seen to fail on earlier layouts. The
+M4.W.3 marker check was run on r25's final databases with
+tests/cases/checks/m4_marker_spine.txt and failed on it, as it must.

@@ -43,7 +43,18 @@ sign-off runs.
     the row: it fails on any M4.W.3 marker of the top's run that is not on an
     SRAM supply pin of a placed partition, and is seen to fail on a marker on
     the spine axis. On r25 all 2,460 markers lie on such pins.
-- Own checks on r25 (`make own-checks` inside `make signoff`): OWN_CHECKS
+- Own checks on r25 (`make own-checks` inside `make signoff`): the floorplan check
+  passes at both levels, the macro via and M4.W.3 marker checks pass,
+  scripts/ir_split.py finds 2.36% VDD and 2.29% VSS across both levels,
+  every lane measures 25 cycles (scripts/lane_latency.py), and the scan
+  shift simulation passes through the partition's six chains. Flat timing
+  of both routed levels, with scripts/port_budgets.tcl on all eight
+  instances, passes in `func` and `shift` at SS and FF (`make flat-timing`,
+  run by hand beside the own checks). The top's scan shift simulation
+  (about 90 minutes) was still running at this landing and is not read.
+  `make own-checks-fault` was not run on r25; each check was seen to fail on
+  its bad input on earlier layouts, and the M4.W.3 marker check fails on
+  r25's final databases with tests/cases/checks/m4_marker_spine.txt.
 - CI runs at every landing: the model's tests, the cases regenerated equal,
   `signoff run --only lock,design,bench,coverage,mutants` at both levels,
   the partition's flow through placement with the floorplan check, `signoff
@@ -62,8 +73,8 @@ layout again, so r14's figures stand for it.
 |---|---|---|---|
 | Clock `clk` at SS, setup | 0.888889 ns, WNS >= 0 | partition +21.0 ps; top +5.9 ps | r25 (sign-off) |
 | Hold, SS and FF | WNS >= 0 | partition +7.1 ps; top +1.6 ps | r25 (sign-off) |
-| Flat timing, both levels | WNS >= 0 | FLAT_TIMING | r25, scripts/flat_timing.tcl |
-| Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | PORT_BUDGETS | r25, scripts/port_budgets.tcl |
+| Flat timing, both levels | WNS >= 0 | setup +5.9 ps at SS; hold +16.4 ps at SS, +1.6 ps at FF; met in both modes | r25, scripts/flat_timing.tcl |
+| Partition port budgets in all eight instances | inputs from -10 ps, outputs held 30 ps, 0.5 ns (func) and 3.0 ns (shift) | met in both modes at SS and FF; earliest input -0.7 ps at FF (u_part7, smp_in[27]); scan ports up to 2.72 ns in shift | r25, scripts/port_budgets.tcl |
 | Static IR drop, partition | 0.4% | 0.17% VDD, 0.40% VSS | r25 (r14's layout) |
 | Static IR drop, top | 2.1% | 1.87% VDD, 1.89% VSS | r25 (sign-off) |
 | Static IR drop, both levels | 2.5% | 2.36% VDD (the top 2.20% to the pins of u_part5, the partition 0.17%), 2.29% VSS | r25, scripts/ir_split.py |
