@@ -241,8 +241,8 @@ the own checks, all four runs PASS):
 The earliest partition input is -0.7 ps at FF (u_part7, ``smp_in[27]``)
 against the partition's -10 ps; scan ports take up to 2.72 ns in shift.
 
-Not run or not read on r25: the top's scan shift simulation (about 90
-minutes, still running when this record landed), and ``make
-own-checks-fault``, whose checks were seen to fail on earlier layouts. The
+The top's scan shift simulation took 50 minutes (``scan_shift mesquite_ttd:
+PASS, 52 chains shift``). Not run on r25: ``make own-checks-fault``, whose
+checks were seen to fail on earlier layouts. The
 M4.W.3 marker check was run on r25's final databases with
 tests/cases/checks/m4_marker_spine.txt and failed on it, as it must.

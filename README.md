@@ -47,11 +47,9 @@ sign-off runs.
   passes at both levels, the macro via and M4.W.3 marker checks pass,
   scripts/ir_split.py finds 2.36% VDD and 2.29% VSS across both levels,
   every lane measures 25 cycles (scripts/lane_latency.py), and the scan
-  shift simulation passes through the partition's six chains. Flat timing
-  of both routed levels, with scripts/port_budgets.tcl on all eight
-  instances, passes in `func` and `shift` at SS and FF (`make flat-timing`,
-  run by hand beside the own checks). The top's scan shift simulation
-  (about 90 minutes) was still running at this landing and is not read.
+  shift simulation passes through the partition's six chains and the top's
+  52. Flat timing of both routed levels, with scripts/port_budgets.tcl on
+  all eight instances, passes in `func` and `shift` at SS and FF.
   `make own-checks-fault` was not run on r25; each check was seen to fail on
   its bad input on earlier layouts, and the M4.W.3 marker check fails on
   r25's final databases with tests/cases/checks/m4_marker_spine.txt.
