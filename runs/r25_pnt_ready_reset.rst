@@ -246,3 +246,6 @@ PASS, 52 chains shift``). Not run on r25: ``make own-checks-fault``, whose
 checks were seen to fail on earlier layouts. The
 M4.W.3 marker check was run on r25's final databases with
 tests/cases/checks/m4_marker_spine.txt and failed on it, as it must.
+
+``make signoff SIGNOFF_ARGS=--record`` ended with exit status 0 at 21:36,
+its own checks' flat timing passing again as in the run by hand.
